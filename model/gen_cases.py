@@ -18,7 +18,9 @@ backpressure  many 8x8 blocks with one to four candidates each, so that
 config        CONFIG, RATE, ABOVE, SOURCE and unknown packets between
               back-to-back blocks (new lambda, table and bank swaps, RATE to
               the table in use, SOURCE to the bank in use, ABOVE right after
-              a BLOCK, address wrap, ignored header bits)
+              a BLOCK, address wrap, ignored header bits), a SOURCE to the
+              bank of the block in slot 1 alone, and BLOCK payloads held
+              back by a drain
 reset_core    traffic, drain, core reset in mid traffic, traffic again, twice;
               each reset is followed at once by the packets that restore the
               SRAM contents, and the first block after it runs on the reset
@@ -160,6 +162,7 @@ class Stream:
         self.inputs = []
         self.outputs = []
         self.tag = tag
+        self.slot = 0
         self.line = [0] * 4096
         self.line_known = [False] * 4096
         self.stats = {"blocks": 0, "words": 0, "records": 0, "block_cycles": 0,
@@ -243,7 +246,13 @@ class Stream:
         self.packet(opcode, self.rng.getrandbits(116), payload)
 
     def block(self, size, sb_x, sb_y, tile_x, left, top_left, have_above=1, have_left=1,
-              above_count=None, left_count=None, above_smooth=0, left_smooth=0, junk=0):
+              above_count=None, left_count=None, above_smooth=0, left_smooth=0, junk=0,
+              hold=None):
+        """Send one BLOCK and return its queue slot, 0 and 1 in turn from reset.
+
+        With hold, a drain follows that many payload words, so the rest of
+        the payload waits until every earlier block has left the output.
+        """
         w = model.block_width(size)
         above_count = 2 * w if above_count is None else above_count
         left_count = 2 * w if left_count is None else left_count
@@ -255,10 +264,17 @@ class Stream:
         payload = [samples_word(left[16 * k:16 * k + 16]) for k in range(w // 8)]
         self.tag = (self.tag + 1) & 0xFF
         records = len(self.outputs)
-        self.packet(model.OP_BLOCK, fields, payload)
+        self.send(header(model.OP_BLOCK, len(payload), fields))
+        for index, word in enumerate(payload):
+            if index == hold:
+                self.drain()
+            self.send(word)
         assert len(self.outputs) > records, "BLOCK gave no record"
         self.stats["blocks"] += 1
         self.stats["block_cycles"] += self.model.blocks[-1]["cycles"]
+        slot = self.slot
+        self.slot ^= 1
+        return slot
 
     # ---------------------------------------------------------- controls
     def drain(self):
@@ -275,6 +291,7 @@ class Stream:
         self.inputs.append((4 if with_test else 2, 0))
         self.outputs.append((2, 0))
         self.model.core_reset()
+        self.slot = 0
         for position in range(4096):
             self.line_known[position] = self.line_known[position] and (
                 ("above", position >> 4) in self.model.written)
@@ -343,14 +360,14 @@ class Picture:
 
 
 def picture_block(stream, picture, size, sb_x, sb_y, above_count=None, left_count=None,
-                  smooth=(0, 0), have_above=1, have_left=1):
+                  smooth=(0, 0), have_above=1, have_left=1, hold=None):
     """A BLOCK whose neighbours come from the picture, above line updated first."""
     above, left, top_left = picture.neighbours(size, sb_x, sb_y)
     tile_x = picture.tile_x(sb_x)
     if have_above:
         stream.set_line(tile_x, above)
-    stream.block(size, sb_x, sb_y, tile_x, left, top_left, have_above, have_left,
-                 above_count, left_count, smooth[0], smooth[1])
+    return stream.block(size, sb_x, sb_y, tile_x, left, top_left, have_above, have_left,
+                        above_count, left_count, smooth[0], smooth[1], hold=hold)
 
 
 def setup(stream, rng, images, tables=2):
@@ -509,6 +526,27 @@ def run_config(folder):
         stream.config(rng.randrange(1 << 16), rng.choice((mixed, other, ALL & ~FILTERS)),
                       index & 1, (index >> 1) & 1)
         picture_block(stream, picture, index & 1, 2 * (index % 4), 4 + 2 * (index // 4))
+
+    # SOURCE to the bank of the block in slot 1 while slot 0 runs on the
+    # other bank, for each bank. The write must wait for the slot 1 block,
+    # which reads the old cells.
+    for bank in (1, 0):
+        stream.config(700, ALL, 0, 1 - bank)
+        assert picture_block(stream, picture, 0, 5, 6 - bank) == 0
+        stream.config(800, mixed, 1, bank)
+        assert picture_block(stream, picture, 0, 6, 5 - bank) == 1
+        stream.source_image(bank, noise_image(rng), first=32 * (5 - bank) + 2 * 6, count=18,
+                            chunk=18)
+
+    # BLOCK payload held back until the earlier blocks have left, in slot 1
+    # and then in slot 0 between the two words of a 16x16. Neither block
+    # may start on the left column of the block before it in its slot.
+    stream.config(600, ALL, 0, 1)
+    assert picture_block(stream, picture, 0, 7, 6) == 0
+    stream.config(610, mask_of((7, 13, 59)), 0, 1)
+    assert picture_block(stream, picture, 0, 4, 7, hold=0) == 1
+    stream.config(650, other, 1, 1)
+    assert picture_block(stream, picture, 1, 6, 6, hold=1) == 0
     return stream.finish(folder)
 
 
