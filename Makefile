@@ -35,10 +35,13 @@ STAGE_ENV := \
   SC_LEFS='$(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef' \
   MACRO_LEFS='$(ADDITIONAL_LEFS)' \
   LIB_FILES='$(foreach vt,LVT SLVT,$(addprefix $(LIB_DIR)/asap7sc7p5t_,$(subst %,$(vt),$(LIB_KINDS))))' \
+  FAST_LIB_FILES='$(foreach vt,LVT SLVT,$(addprefix $(LIB_DIR)/asap7sc7p5t_,$(subst SS,FF,$(subst %,$(vt),$(LIB_KINDS)))))' \
   DRIVER_LIB='$(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz' \
+  FAST_DRIVER_LIB='$(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_FF_nldm_220122.lib.gz' \
   MACRO_LIBS='$(ADDITIONAL_LIBS)' \
   SDC_FILE='$(SDC_FILE)' \
   SHIFT_SDC='$(PROJECT_ROOT)/constraints/shift.sdc' \
+  SCAN_SDC='$(PROJECT_ROOT)/constraints/scan.sdc' \
   CORE_UTILIZATION='$(CORE_UTILIZATION)' \
   CORE_ASPECT='$(CORE_ASPECT)' \
   ROW_HEIGHT='$(ROW_HEIGHT)' \
@@ -56,10 +59,11 @@ RUN_TCL  = $(OPENROAD) -no_init -no_splash -exit -threads $(NUM_CORES)
 
 CONSTRAINTS := $(PROJECT_ROOT)/constraints/func.sdc $(PROJECT_ROOT)/constraints/shift.sdc \
                $(PROJECT_ROOT)/constraints/capture.sdc $(PROJECT_ROOT)/constraints/interface.sdc
+SCAN_CONSTRAINTS := $(CONSTRAINTS) $(PROJECT_ROOT)/constraints/scan.sdc
 MODES       := func shift capture
 
-.PHONY: all synth floorplan place ci-flow check-floorplan reports clean-flow FORCE
-all: place
+.PHONY: all synth floorplan place cts route views signoff power-sources ci-flow check-floorplan reports clean-flow FORCE
+all: views
 
 # ---------------------------------------------------------------- stamps
 # A stamp holds the hashes of a stage's inputs and the settings it reads,
@@ -112,18 +116,73 @@ floorplan: $(FLOW)/2_6_scan.odb
 PLACE_SETTINGS := $(PLACE_DENSITY) $(BACKEND_DONT_USE)
 
 $(eval $(call stage,3_1_global,$(FLOW)/2_6_scan.odb $(CONSTRAINTS),global_place.tcl,$(PLACE_SETTINGS)))
-$(eval $(call stage,3_2_test_nets,$(FLOW)/3_1_global.odb $(CONSTRAINTS),test_nets.tcl,$(PLACE_SETTINGS)))
-$(eval $(call stage,3_3_repair,$(FLOW)/3_2_test_nets.odb $(CONSTRAINTS),repair.tcl,$(PLACE_SETTINGS)))
-$(eval $(call stage,3_place,$(FLOW)/3_3_repair.odb,detail_place.tcl,))
+$(eval $(call stage,3_2_stitch,$(FLOW)/3_1_global.odb $(PROJECT_ROOT)/flow/scan_stitch.tcl,stitch.tcl,))
+$(eval $(call stage,3_3_test_nets,$(FLOW)/3_2_stitch.odb $(SCAN_CONSTRAINTS),test_nets.tcl,$(PLACE_SETTINGS)))
+$(eval $(call stage,3_4_repair,$(FLOW)/3_3_test_nets.odb $(SCAN_CONSTRAINTS),repair.tcl,$(PLACE_SETTINGS)))
+$(eval $(call stage,3_place,$(FLOW)/3_4_repair.odb,detail_place.tcl,))
 
 # one timing report a mode at SS
-$(FLOW)/reports/3_place_%.rpt: $(FLOW)/3_place.odb $(PROJECT_ROOT)/flow/report.tcl $(CONSTRAINTS)
+$(FLOW)/reports/3_place_%.rpt: $(FLOW)/3_place.odb $(PROJECT_ROOT)/flow/report.tcl $(SCAN_CONSTRAINTS)
 	@mkdir -p $(LOGS)
 	@echo "openroad flow/report.tcl in $*"
 	@$(RUN_ENV) STAGE=3_place MODE_SDC=constraints/$*.sdc $(RUN_TCL) flow/report.tcl 2>&1 | tee $(LOGS)/3_place_$*.log
 
 reports: $(foreach mode,$(MODES),$(FLOW)/reports/3_place_$(mode).rpt)
 place: $(FLOW)/3_place.odb reports
+
+# ---------------------------------------------------------------- clock tree
+$(eval $(call stage,4_1_cts,$(FLOW)/3_place.odb $(SCAN_CONSTRAINTS),cts.tcl,))
+$(eval $(call stage,4_2_repair,$(FLOW)/4_1_cts.odb $(SCAN_CONSTRAINTS),cts_repair.tcl,$(BACKEND_DONT_USE)))
+$(eval $(call stage,4_3_shift_hold,$(FLOW)/4_2_repair.odb $(SCAN_CONSTRAINTS),shift_hold.tcl,$(BACKEND_DONT_USE)))
+$(eval $(call stage,4_4_capture_hold,$(FLOW)/4_3_shift_hold.odb $(SCAN_CONSTRAINTS),capture_hold.tcl,$(BACKEND_DONT_USE)))
+
+cts: $(FLOW)/4_4_capture_hold.odb
+
+# ---------------------------------------------------------------- routing
+ROUTE_SETTINGS := $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)
+
+$(eval $(call stage,5_1_grt,$(FLOW)/4_4_capture_hold.odb $(SCAN_CONSTRAINTS),global_route.tcl,$(ROUTE_SETTINGS)))
+$(eval $(call stage,5_2_route,$(FLOW)/5_1_grt.odb,detail_route.tcl,$(ROUTE_SETTINGS)))
+$(eval $(call stage,5_3_eco,$(FLOW)/5_2_route.odb $(SCAN_CONSTRAINTS),eco.tcl,$(ROUTE_SETTINGS)))
+$(eval $(call stage,5_4_fill,$(FLOW)/5_3_eco.odb,fill.tcl,))
+
+route: $(FLOW)/5_4_fill.odb
+
+# ---------------------------------------------------------------- final
+# 6_final writes the database, DEF, netlist, SPEF and SDC together.
+$(eval $(call stage,6_final,$(FLOW)/5_4_fill.odb $(SCAN_CONSTRAINTS),final.tcl,))
+
+# The SRAMs have no layout in the platform, so their cells stay empty in the
+# GDS and are listed as such.
+$(FLOW)/6_final.gds: $(FLOW)/6_final.odb
+	@mkdir -p $(ORFS_RESULTS) $(LOGS) $(FLOW)/orfs/logs/asap7/$(DESIGN_NICKNAME)/base
+	cp $(FLOW)/6_final.def $(ORFS_RESULTS)/6_final.def
+	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(PROJECT_ROOT)/flow/config.mk \
+	  WORK_HOME=$(FLOW)/orfs PROJECT_ROOT=$(PROJECT_ROOT) GDS_ALLOW_EMPTY='fakeram.*' \
+	  do-gds 2>&1 | tee $(LOGS)/6_gds.log
+	cp $(ORFS_RESULTS)/6_final.gds $@
+
+# ---------------------------------------------------------------- hand-off views
+$(FLOW)/views/ime_array_%.lib: $(FLOW)/6_final.odb $(PROJECT_ROOT)/flow/views.tcl
+	@echo "openroad flow/views.tcl at $*"
+	@$(RUN_ENV) VIEW_CORNER=$* $(RUN_TCL) flow/views.tcl 2>&1 | tee $(LOGS)/views_$*.log
+
+$(FLOW)/views/ime_array.lef: $(FLOW)/views/ime_array_slow.lib
+
+VIEWS := $(FLOW)/6_final.gds $(FLOW)/views/ime_array.lef $(FLOW)/views/ime_array_slow.lib \
+         $(FLOW)/views/ime_array_fast.lib $(FLOW)/6_final.v $(FLOW)/6_final.spef $(FLOW)/6_final.sdc
+
+views: $(VIEWS)
+
+# ---------------------------------------------------------------- sign-off
+# The whole sign-off run and the project's own scripts on the final views.
+signoff: $(VIEWS)
+	$(RUN_ENV) scripts/signoff.sh
+
+# ---------------------------------------------------------------- IR feed points
+# Regenerates the committed feed points of the sign-off IR analysis.
+power-sources: $(FLOW)/2_4_power.odb
+	@$(RUN_ENV) SOURCES_TOML=$(PROJECT_ROOT)/signoff/ime_array.power.toml $(RUN_TCL) scripts/bump_sources.tcl
 
 # ---------------------------------------------------------------- checks
 # The floorplan and scan rules, on the newest placed database.
@@ -133,21 +192,25 @@ check-floorplan: $(FLOW)/$(CHECK_STAGE).odb
 	@echo "openroad scripts/check_floorplan.tcl on $(CHECK_STAGE)"
 	@$(RUN_ENV) STAGE=$(CHECK_STAGE) $(RUN_TCL) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
 
-# CI: through global placement, then constraints, macros and supplies in
+# CI: through global placement and scan stitching, then constraints, macros and supplies in
 # every mode, the floorplan rules, and the early sign-off run. An STA
 # warning that a name matched nothing fails the run.
-ci-flow: $(FLOW)/3_1_global.odb
+ci-flow: $(FLOW)/3_2_stitch.odb
 	@mkdir -p $(LOGS)
 	@for mode in $(MODES); do \
 	  echo "openroad flow/ci_check.tcl in $$mode"; \
-	  $(RUN_ENV) STAGE=3_1_global MODE_SDC=constraints/$$mode.sdc $(RUN_TCL) flow/ci_check.tcl \
+	  $(RUN_ENV) STAGE=3_2_stitch MODE_SDC=constraints/$$mode.sdc $(RUN_TCL) flow/ci_check.tcl \
 	    > $(LOGS)/ci_check_$$mode.log 2>&1 || { tail -20 $(LOGS)/ci_check_$$mode.log; exit 1; }; \
 	  if grep -E 'WARNING STA-[0-9]+.*(not found|no valid)' $(LOGS)/ci_check_$$mode.log; then \
 	    echo "$$mode: a constraint matches nothing"; exit 1; \
 	  fi; \
 	done
-	$(MAKE) check-floorplan CHECK_STAGE=3_1_global
-	cd $(PROJECT_ROOT) && $(SIGNOFF) run signoff/ime_array.toml --early $(FLOW)/3_1_global.odb
+	$(MAKE) check-floorplan CHECK_STAGE=3_2_stitch
+	cd $(PROJECT_ROOT) && $(SIGNOFF) run signoff/ime_array.toml --early $(FLOW)/3_2_stitch.odb
 
 clean-flow:
 	rm -rf $(FLOW)
+
+# Stage settings as shell exports, for running one script by hand.
+print-env:
+	@echo "export $(STAGE_ENV)"

@@ -3,7 +3,7 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] open.tcl]
-open_stage 3_3_repair
+open_stage 3_4_repair
 
 detailed_placement
 optimize_mirroring

@@ -5,17 +5,33 @@
 set flow_dir $::env(FLOW_DIR)
 set_thread_count $::env(NUM_CORES)
 
-proc read_libraries {} {
+# One corner (slow) until the clock tree is built, then slow and fast, so
+# that hold is repaired at FF. The SRAM views are typical only and serve both.
+proc read_libraries {{corners slow}} {
   source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 
-  foreach lib $::env(LIB_FILES) {
-    read_liberty $lib
+  if {$corners eq "slow"} {
+    foreach lib $::env(LIB_FILES) {
+      read_liberty $lib
+    }
+    read_liberty $::env(DRIVER_LIB)
+    foreach lib $::env(MACRO_LIBS) {
+      read_liberty $lib
+    }
+    return
   }
 
-  # Only the constraints' port driver comes from the RVT library.
-  read_liberty $::env(DRIVER_LIB)
-  foreach lib $::env(MACRO_LIBS) {
-    read_liberty $lib
+  define_corners {*}$corners
+  foreach corner $corners {
+    set variable [expr {$corner eq "slow" ? "LIB_FILES" : "FAST_LIB_FILES"}]
+    set driver   [expr {$corner eq "slow" ? "DRIVER_LIB" : "FAST_DRIVER_LIB"}]
+    foreach lib $::env($variable) {
+      read_liberty -corner $corner $lib
+    }
+    read_liberty -corner $corner $::env($driver)
+    foreach lib $::env(MACRO_LIBS) {
+      read_liberty -corner $corner $lib
+    }
   }
 }
 
@@ -29,9 +45,17 @@ proc save_stage {name} {
   write_db $::flow_dir/$name.odb
 }
 
-proc read_constraints {sdc} {
-  read_libraries
+# The scan port budgets apply once the flow has stitched the chains.
+proc stitched {} {
+  return [expr {[[ord::get_db_block] findInst scan_in_buffer_0] != "NULL"}]
+}
+
+proc read_constraints {sdc {corners slow}} {
+  read_libraries $corners
   read_sdc $sdc
+  if {[stitched]} {
+    read_sdc $::env(SCAN_SDC)
+  }
   source $::env(PLATFORM_DIR)/setRC.tcl
   set_dont_use $::env(BACKEND_DONT_USE)
 }

@@ -3,7 +3,7 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] open.tcl]
-open_stage 3_2_test_nets
+open_stage 3_3_test_nets
 read_constraints $::env(SDC_FILE)
 estimate_parasitics -placement
 
@@ -18,4 +18,4 @@ report_tns
 report_wns
 report_design_area
 
-save_stage 3_3_repair
+save_stage 3_4_repair

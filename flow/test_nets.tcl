@@ -3,7 +3,7 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] open.tcl]
-open_stage 3_1_global
+open_stage 3_2_stitch
 
 # In functional mode test_se is held low by case analysis, and repair_design
 # leaves a constant net alone. Unbuffered, its 14,000 loads give a slew of
@@ -20,4 +20,4 @@ repair_design -slew_margin 10 -cap_margin 10
 report_net [get_full_name [get_nets -of_objects [get_pins u_test_clocks.u_se_gate/Y]]]
 report_design_area
 
-save_stage 3_2_test_nets
+save_stage 3_3_test_nets

@@ -2,7 +2,7 @@
 # ime_array.toml : sign-off configuration of the block
 # ============================================================================
 
-include = "signoff/ime_array.limits.toml"
+include = ["signoff/ime_array.limits.toml", "signoff/ime_array.power.toml"]
 design = "design.json"
 
 [files]
@@ -13,15 +13,24 @@ gds   = "build/flow/6_final.gds"
 # ---------------------------------------------------------------- modes
 [[mode]]
 name = "func"
-sdc  = ["constraints/func.sdc"]
+sdc  = ["constraints/func.sdc", "constraints/scan.sdc"]
 
 [[mode]]
 name = "shift"
-sdc  = ["constraints/shift.sdc"]
+sdc  = ["constraints/shift.sdc", "constraints/scan.sdc"]
 
 [[mode]]
 name = "capture"
-sdc  = ["constraints/capture.sdc"]
+sdc  = ["constraints/capture.sdc", "constraints/scan.sdc"]
+
+# ---------------------------------------------------------------- power
+# Each SRAM counts 4 mW when active. Liberty gives a macro clocked every
+# cycle about 3.0 mW at 1.06 GHz (2.69 pJ of clock energy a cycle), so each
+# instance adds the remaining 1.0 mW. The feed points of the bump array are
+# in the generated power file.
+[power]
+macro_mw.fakeram_256x64  = 1.0
+macro_mw.fakeram7_256x32 = 1.0
 
 # ---------------------------------------------------------------- macros
 [[macro]]

@@ -1,0 +1,24 @@
+# ============================================================================
+# capture_hold.tcl : hold repair in capture mode on the built tree
+# ============================================================================
+
+source [file join [file dirname [info script]] open.tcl]
+open_stage 4_3_shift_hold
+
+# Hold only: every capture path has a 5 ns group clock, so setup is far from
+# binding, and the functional repair before this stage stays as it was.
+set ::clock_tree_built 1
+read_constraints constraints/capture.sdc {slow fast}
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
+repair_timing -hold -hold_margin 5 -max_buffer_percent 10
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_design_area
+
+save_stage 4_4_capture_hold

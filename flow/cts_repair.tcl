@@ -1,0 +1,29 @@
+# ============================================================================
+# cts_repair.tcl : functional setup and hold repair on the built tree
+# ============================================================================
+
+source [file join [file dirname [info script]] open.tcl]
+open_stage 4_1_cts
+
+# The port budgets follow the built tree, so the constraints are read again
+# with propagated clocks, at SS for setup and at SS and FF for hold.
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FILE) {slow fast}
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
+# ---------------------------------------------------------------- repair
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 10 -repair_tns 100
+repair_timing -hold -hold_margin 5 -max_buffer_percent 20
+detailed_placement
+check_placement -verbose
+
+# ---------------------------------------------------------------- report
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_design_area
+
+save_stage 4_2_repair
