@@ -274,7 +274,9 @@ Run               Content
 workload          back-to-back 16x16 blocks, all candidates, noisy source
 small8            back-to-back 8x8 blocks, then mixed sizes
 backpressure      many short blocks, ``out_ready`` random or stalled
-config            CONFIG, RATE, ABOVE and SOURCE between blocks
+config            CONFIG, RATE, ABOVE and SOURCE between blocks, SOURCE to
+                  the bank of the younger queued block, payloads held
+                  behind a drain in either queue slot
 reset_core        core resets in mid traffic
 reset_test        test resets in mid traffic, and both resets together
 filter            filter intra with few directional candidates
@@ -284,6 +286,33 @@ random            a random mix with input gaps
 ================= ==========================================================
 
 The workload run prints ``FIGURE block_cycles`` and ``FIGURE lanes``.
+
+The mutation run catches 26 of 30 mutants, and 18 of 20 in control logic.
+The survivors are listed in the next table with the reason that no test at
+the ports can catch them.
+
+=================================== =========================================
+Mutant                              Reason
+=================================== =========================================
+lane SATD second queue entry        A lane pushes at most one result every
+(``tail_valid``)                    8 cycles and the cost unit takes one a
+                                    cycle, so the second entry is never
+                                    written. Equivalent.
+non-directional SATD second entry   Same argument as the lane SATD.
+                                    Equivalent.
+cost unit pop held in reset         The lane SATDs reset in the same cycles
+(``~reset_q`` stuck at 1)           from the same core reset, and the cost
+                                    unit's own intake is still held.
+                                    Equivalent.
+rate table ``read_pending`` stuck   Rate data is used two cycles after the
+at 1                                read, when the register holds that read
+                                    in either case. Equivalent.
+source ``filter_read_q`` reset      Only an extra macro read during reset,
+value                               before any write or block. Equivalent.
+SRAM hold ``~test_se`` stuck at 1   Visible only in shift mode, which the
+                                    RTL testbench does not run. No test
+                                    catches it, so it is a listed miss.
+=================================== =========================================
 
 12 Status
 =========

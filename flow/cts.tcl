@@ -40,6 +40,11 @@ utl::info FLW 1 [format "%d test clock cells at (%.1f, %.1f) um" $index \
 detailed_placement
 
 # ---------------------------------------------------------------- trees
+# The muxes keep their cells, but the tree builder must reconnect their
+# inputs, so they lose dont_touch for this step.
+set muxes [get_cells u_test_clocks.u_group_mux*.u_select]
+unset_dont_touch $muxes
+
 # Clock wires run on M5 and above, whose resistance is well below the
 # platform's estimate for clock nets.
 set_wire_rc -clock -layer M5
@@ -54,6 +59,7 @@ clock_tree_synthesis \
   -balance_levels \
   -repair_clock_nets
 
+set_dont_touch $muxes
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_latency -clock core_clk
