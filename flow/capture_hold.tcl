@@ -12,6 +12,8 @@ read_constraints constraints/capture.sdc {slow fast}
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
+source [file join [file dirname [info script]] keep_test_clocks.tcl]
+
 repair_timing -hold -hold_margin 5 -max_buffer_percent 10
 detailed_placement
 check_placement -verbose

@@ -12,6 +12,8 @@ read_constraints $::env(SDC_FILE) {slow fast}
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
+source [file join [file dirname [info script]] keep_test_clocks.tcl]
+
 # ---------------------------------------------------------------- repair
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 10 -repair_tns 100

@@ -7,6 +7,7 @@ open_stage 5_2_route
 
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE) {slow fast}
+source [file join [file dirname [info script]] keep_test_clocks.tcl]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 

@@ -8,6 +8,8 @@ open_stage 4_4_capture_hold
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE) {slow fast}
 
+source [file join [file dirname [info script]] keep_test_clocks.tcl]
+
 # ---------------------------------------------------------------- routing
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -clock  M4-$::env(MAX_ROUTING_LAYER)
