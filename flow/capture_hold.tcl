@@ -8,7 +8,11 @@ open_stage 4_3_shift_hold
 # Hold only: every capture path has a 5 ns group clock, so setup is far from
 # binding, and the functional repair before this stage stays as it was.
 set ::clock_tree_built 1
-read_constraints constraints/capture.sdc {slow fast}
+# One corner only: with both loaded, the group clocks, which are divided
+# from test_clk, get the slow latency up to the controller at FF too, and
+# the repair would chase hold misses that do not exist.
+read_constraints constraints/capture.sdc {fast}
+read_sdc constraints/test_enable.sdc
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 

@@ -17,11 +17,11 @@ sdc  = ["constraints/func.sdc", "constraints/scan.sdc"]
 
 [[mode]]
 name = "shift"
-sdc  = ["constraints/shift.sdc", "constraints/scan.sdc"]
+sdc  = ["constraints/shift.sdc", "constraints/scan.sdc", "constraints/test_enable.sdc"]
 
 [[mode]]
 name = "capture"
-sdc  = ["constraints/capture.sdc", "constraints/scan.sdc"]
+sdc  = ["constraints/capture.sdc", "constraints/scan.sdc", "constraints/test_enable.sdc"]
 
 # ---------------------------------------------------------------- power
 # Each SRAM counts 4 mW when active. Liberty gives a macro clocked every
