@@ -28,9 +28,7 @@ check() {
   tail -5 $out/$name.log
 }
 
-openroad_check() {
-  openroad -no_init -no_splash -exit -threads 4 "$@"
-}
+openroad_check="openroad -no_init -no_splash -exit -threads 4"
 
 # ---------------------------------------------------------------- sign-off command
 # The command runs alone in the background, the simulations beside it.
@@ -46,10 +44,10 @@ check shift_ir     scripts/shift_ir.sh $flow/6_final.v $flow/6_final.odb $flow/6
 simulations="$simulations $!"
 
 # ---------------------------------------------------------------- layout scripts
-check cells       env STAGE=6_final openroad_check scripts/check_cells.tcl
-check clock_skew  env STAGE=6_final SPEF=$flow/6_final.spef REPORT=$out/clock_skew.rpt openroad_check scripts/clock_skew.tcl
-check floorplan   env STAGE=6_final openroad_check scripts/check_floorplan.tcl
-check scan_rules  env SCAN_DB=$flow/6_final.odb SCAN_CHAINS=$flow/scan_chains.txt openroad_check scripts/check_scan.tcl
+check cells       env STAGE=6_final $openroad_check scripts/check_cells.tcl
+check clock_skew  env STAGE=6_final SPEF=$flow/6_final.spef REPORT=$out/clock_skew.rpt $openroad_check scripts/clock_skew.tcl
+check floorplan   env STAGE=6_final $openroad_check scripts/check_floorplan.tcl
+check scan_rules  env SCAN_DB=$flow/6_final.odb SCAN_CHAINS=$flow/scan_chains.txt $openroad_check scripts/check_scan.tcl
 
 wait $simulations
 
