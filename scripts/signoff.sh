@@ -28,6 +28,7 @@ check() {
   tail -5 $out/$name.log
 }
 
+export NUM_CORES=4
 openroad_check="openroad -no_init -no_splash -exit -threads 4"
 
 # ---------------------------------------------------------------- sign-off command
