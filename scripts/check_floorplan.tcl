@@ -363,6 +363,8 @@ if {$stitched == 0} {
       }
 
       # the chain continues at a scan input, a latch, or a repair buffer
+      # The last flop's QN also feeds functional gates, so a buffer that
+      # drives the chain's scan output wins over any other buffer.
       set next NULL
       foreach iterm [$net getITerms] {
         set pin  [[$iterm getMTerm] getName]
@@ -372,7 +374,15 @@ if {$stitched == 0} {
           break
         }
         if {$pin eq "A" && [regexp {^(BUF|INV|HB)} $kind]} {
-          set next $iterm
+          set output [[[$iterm getInst] findITerm Y] getNet]
+          if {$output ne "NULL" &&
+              [lsearch -exact [lmap bterm [$output getBTerms] {$bterm getName}] "scan_out\[$chain\]"] >= 0} {
+            set next $iterm
+            break
+          }
+          if {$next eq "NULL"} {
+            set next $iterm
+          }
         }
       }
       if {$next eq "NULL" || [dict exists $visited [[$next getInst] getName]]} {
