@@ -11,8 +11,6 @@ set_routing_layers -clock  M4-$::env(MAX_ROUTING_LAYER)
 
 # The guides live in the database from global routing.
 detailed_route \
-  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-  -top_routing_layer $::env(MAX_ROUTING_LAYER) \
   -output_drc $flow_dir/reports/5_2_route_drc.rpt \
   -or_seed 42 \
   -save_guide_updates \

@@ -74,8 +74,6 @@ if {$setup < 0 || $hold < 0} {
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
   set_routing_layers -clock  M4-$::env(MAX_ROUTING_LAYER)
   detailed_route \
-    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-    -top_routing_layer $::env(MAX_ROUTING_LAYER) \
     -output_drc $flow_dir/reports/5_3_eco_drc.rpt \
     -or_seed 42 \
     -verbose 1
