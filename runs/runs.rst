@@ -15,7 +15,14 @@ Run        Commit    Stage      WNS        TNS        Hold    Overflow   DRC    
 synth_01a  7e7e0dc   synthesis  n/a        n/a        n/a     n/a        n/a       19,703 um2
 synth_01b  19edda8   synthesis  n/a        n/a        n/a     n/a        n/a       17,204 um2
 place_01   0da915a   placement  +19.5      0          n/a     n/a        n/a       18,733 um2
+place_02   499abd0   placement  +16.1      0          n/a     n/a        n/a       18,752 um2
+cts_01     7076746   clock tree +10.7      0          +2.7    n/a        n/a       20,355 um2
+route_01   7076746   routing    -52.9      -52.9      +2.5    0          stopped   20,501 um2
 ========== ========= ========== ========== ========== ======= ========== ========= ==============
 
-Records: synth_01 (``synth_01.rst``), place_01 (``place_01.rst``). The
-placement used the flow scripts of 2b4c110.
+Records: synth_01 (``synth_01.rst``), place_01 (``place_01.rst``), cts_01
+(``cts_01.rst``, which covers place_02 too) and route_01
+(``route_01.rst``). Every run from place_01 on is from the RTL of 0da915a;
+the commit column gives the flow scripts. place_01 used those of 2b4c110.
+Cell area is the placed design area that the flow reports, macros
+included.

@@ -1,0 +1,70 @@
+.. ===========================================================================
+.. route_01.rst : first global and detailed route
+.. ===========================================================================
+
+======================================
+Run route_01: first route
+======================================
+
+1 Run
+=====
+
+The database of cts_01 went through global routing with repair on its
+parasitics and then detailed routing (``make route``, eight threads), with
+the flow scripts of commit 7076746. Global routing used M2 to M7, with a
+capacity adjustment of 0.25 on every layer.
+
+2 Figures
+=========
+
+Global routing ended without overflow. The next table gives the use of
+each layer from the final congestion report.
+
+======= ============ ============ =========
+Layer   Resource     Demand       Usage
+======= ============ ============ =========
+M2      822,855      401,034      48.7%
+M3      1,122,333    435,712      38.8%
+M4      863,064      314,954      36.5%
+M5      878,173      81,933       9.3%
+M6      607,259      170,660      28.1%
+M7      613,072      5,943        1.0%
+======= ============ ============ =========
+
+The repair on global-route parasitics inserted 1,665 hold buffers (110,059
+cells in all) and left one setup miss of -52.9 ps at SS:
+
+::
+
+  final | 16 | 72 | 1 | 0 | 1 | -0.0% | -49.302 | -49.3 | -49.3 | 1 | u_sequencer.g_context\[0\].u_context_gate.u_icg/ENA
+  [WARNING RSZ-0062] Unable to repair all setup violations.
+
+3 Diagnosis
+===========
+
+The setup miss is the enable of a clock gate in the sequencer. The gate
+sits high in its group tree, so its clock arrives about 140 ps before the
+clock of the register that drives the enable, and the enable path loses
+that much. It follows from the skew of cts_01 and goes with it.
+
+Detailed routing stopped in its first iteration with 23 errors of this
+kind, all on data pins of the two above-line SRAMs and the two rate tables:
+
+::
+
+  Failed to find a path between pin u_edge.u_above0.u_macro/rd_out[9] and source aps:
+  [ERROR DRT-0255] Maze Route cannot find path of net u_edge.u_above0.macro_data\[9\] in worker of routeBox ( 111720 55860 ) ( 115710 59850 ).
+
+The guide of that net runs from its read register, which was placed on
+the far side of the macro from its pins, under the macro row and back up
+on M3 in the one gcell column beside the pin edge. A third of that column
+lies over the macro, and the guides of many data pins of these macros ran
+down it, so the detailed router found no track for some of them. The
+source banks raised no such error. Global routing now cuts
+M3 capacity by 80% in a 2 um strip beside every SRAM pin edge, so that the
+guides spread over the 6 um pin keep-out.
+
+4 Not checked
+=============
+
+Nothing after global routing was reached in this run.
