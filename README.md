@@ -10,50 +10,57 @@ SS, 0.63 V, 100 C.
 ![placed layout](runs/place_01.png)
 
 The design is **not signed off**. The RTL passes its testbench, coverage and
-mutants, and the placed design meets 943 ps at SS with ideal clocks; clock
-tree, routing, GDS and the whole sign-off run are still open (see Status).
+mutants. The flow runs from synthesis through scan stitching, the clock tree
+and global routing; the first detailed route stopped on SRAM pin access and
+is being rerun (see Status). No GDS, hand-off view or whole sign-off run
+exists yet.
 
 ## Targets and results
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Clock, core_clk at SS | 943 ps | +19.5 ps after placement, ideal clocks (+119.1 ps in shift and capture) | place_01, RTL 0da915a, flow 2b4c110 |
+| Clock, core_clk at SS | 943 ps | -52.9 ps at global route, one clock gate enable (+10.7 ps after the tree) | route_01, cts_01 |
 | Lane-cycles per 16x16 block | at most 1,890 | 1,792 (896 cycles x 2 lanes) | bench workload run, RTL 0da915a |
 | Directional lanes | 2 to 4 | 2 | runs/synth_01.rst |
-| Placed instances | about 50,000 | 91,348 placed (taps excluded) | place_01 |
-| Utilization | 48% | 48% at floorplan, 52% after placement (open) | place_01 |
-| SLVT share | at most 35% | 6.6% of placed cells | place_01 |
-| core_clk skew, four groups | 80 ps | no clock tree yet | |
+| Placed instances | about 50,000 | 91,348 placed before the tree (taps excluded) | place_01 |
+| Utilization | 48% | 48% at floorplan, 52% placed, 56% after the tree and hold repair (open) | place_02, cts_01 |
+| SLVT share | at most 35% | 6.3% of cells after the tree | cts_01, scripts/check_cells.tcl |
+| core_clk skew, four groups | 80 ps | 174.8 ps (open) | cts_01, scripts/clock_skew.tcl |
 | Static IR drop | 2.4% at the workload | not yet measured | |
-| Shift IR drop | 2.4% | not yet measured | |
-| Hold in func, shift, capture | closed at SS and FF | not yet measured | |
+| Shift IR drop | 2.4% | 0.59% VDD, 0.70% VSS (trial, placement parasitics) | cts_01 database, scripts/shift_ir.sh |
+| Hold in func, shift, capture | closed at SS and FF | +2.5 ps at global route (func, SS and FF); shift and capture repaired at FF | route_01, cts_01 |
 
 ## Status
 
 Closed:
 - Specification (doc/spec.rst), interface (doc/interface.rst), unit contracts
-  (doc/units.rst) and design review table (doc/design_review.rst).
+  (doc/units.rst), design review table (doc/design_review.rst) and
+  integration notes (doc/integration.rst).
 - Reference model and generated test cases (model/, tests/cases/).
 - Full-size RTL with two lanes; `signoff run --only lock,design,bench,coverage,mutants`
-  passes (twelve bench runs, 26 of 30 and 16 of 20 mutants caught).
+  passes (twelve bench runs, 26 of 30 and 18 of 20 mutants caught; the
+  survivors are listed with their reasons in the specification, section 11).
+- Scan: sixteen chains of 881 to 882 flops in four groups with three lockup
+  latches, stitched by the flow after global placement, constrained by
+  constraints/scan.sdc and held to the floorplan and scan rules in CI.
 - Own checks: test clock controller (scripts/check_test_clocks.sh), four-state
-  reset simulation of the synthesized netlist (scripts/reset_xcheck.sh).
+  reset simulation (scripts/reset_xcheck.sh), floorplan and chain rules
+  (scripts/check_floorplan.tcl), skew (scripts/clock_skew.tcl), SLVT share and
+  utilization (scripts/check_cells.tcl), shift IR drop (scripts/shift_ir.sh)
+  and the scan shift simulation (scripts/scan_shift_sim.sh).
 
 Open:
-- Clock tree, routing, GDS, hand-off views and the whole sign-off run in
-  every mode; RTL freeze is not declared.
-- Scan chains: the chain builder (flow/scan_stitch.tcl), its rule check and
-  the scan shift simulation exist and passed on a scratch placement, but the
-  committed flow does not call the builder yet.
-- Utilization after placement is 52% against 48% (signoff/pending).
-- Timing margin is small: +19.5 ps placed, about -14 ps with a global-route
-  wire estimate, on the edge filter stage and the non-directional sums.
-- Mutant survivors without a better test yet: the SOURCE interlock against a
-  bank used by slot 1 (ime_input), the loaded check of the next slot
-  (ime_sequencer), the SATD result queue's second entry, and test-mode-only
-  SRAM holds.
-- CI takes about 31 minutes on a clean clone, above the 20-minute aim, mostly in timing-driven
-  global placement of 91,000 cells.
+- Detailed routing, the ECO stage, GDS, hand-off views and the whole
+  sign-off run (`make signoff`). The first detailed route stopped with
+  DRT-0255 on SRAM data pins (runs/route_01.rst). RTL freeze is not declared.
+- core_clk skew is 174.8 ps against 80 ps: the clock gates' subtrees are
+  balanced only coarsely against each other (runs/cts_01.rst). It also
+  costs the hold buffers on the scan paths and the one setup miss at a
+  clock gate enable.
+- Utilization is 56% after the tree against 48% (signoff/pending).
+- The SRAM hold mutant (shift mode only) has no test.
+- CI takes over 30 minutes on a clean clone, above the 20-minute aim, mostly
+  in timing-driven global placement of 91,000 cells.
 
 ## Use
 
@@ -66,5 +73,10 @@ The test command, which CI runs:
 
     scripts/ci.sh
 
-Other targets: `make synth`, `make floorplan`, `make place`, `make ci-flow`.
-`build/` holds every run and is never committed.
+Flow targets, each stage rebuilt when its inputs' content changes:
+`make synth`, `make floorplan`, `make place`, `make cts`, `make route`,
+`make views` (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC) and
+`make signoff`, which builds everything and runs the whole sign-off and the
+project's own checks (scripts/signoff.sh). `make power-sources` regenerates
+the IR feed points in signoff/ime_array.power.toml. `build/` holds every
+run and is never committed.
