@@ -56,7 +56,10 @@ module reset_xcheck_tb;
     repeat (3) @(posedge core_clk);
     for (int cycle = 0; cycle < 200; cycle++) begin
       @(negedge core_clk);
-      if ($isunknown(in_ready) || $isunknown(out_valid) || $isunknown(scan_out)) begin
+      // Once the chains are stitched, each scan output shows the last flop of
+      // its chain, a data register that reset does not clear, so only the
+      // handshake outputs are judged.
+      if ($isunknown(in_ready) || $isunknown(out_valid)) begin
         $display("cycle %0d after release: in_ready=%b out_valid=%b scan_out=%h", cycle, in_ready, out_valid, scan_out);
         errors++;
       end
