@@ -60,11 +60,36 @@ the far side of the macro from its pins, under the macro row and back up
 on M3 in the one gcell column beside the pin edge. A third of that column
 lies over the macro, and the guides of many data pins of these macros ran
 down it, so the detailed router found no track for some of them. The
-source banks raised no such error. Global routing now cuts
-M3 capacity by 80% in a 2 um strip beside every SRAM pin edge, so that the
-guides spread over the 6 um pin keep-out.
+source banks raised no such error.
 
-4 Not checked
+4 Second attempt
+================
+
+Global routing then cut M3 capacity by 80% in a 2 um strip beside every
+SRAM pin edge (commit ddcb286). The final congestion report
+shows M3 with 5,889,974 resources instead of 1,122,333, so the region
+adjustment did not act as a plain cut, and this needs a look before it is
+kept. Global routing again ended without overflow, and the repair left
+-36.1 ps of setup on three clock gate enables and -4.5 ps of hold after
+the incremental reroute, with 110,355 cells and 56% utilization. Detailed
+routing stopped again, with 12 errors, now on the two above-line SRAMs
+only.
+
+Two checks outside the flow, on copies of that database, also stopped with
+22 errors each: detailed routing without the fixed router seed, and a
+fresh global route followed by detailed routing. Every failing worker has
+an edge within 0.55 um of an SRAM pin edge (x = 111.72, 127.68, 263.34
+and 279.30 um against pin edges at 111.868, 127.868, 263.828 and 279.828
+um), while the worker edges near the source banks lie 0.66 um or more
+away. The pins sit on every M4 track along the edge, so a worker edge that
+close leaves no room for the pins' escape. Worker edges follow the gcell
+grid, seven gcells of 0.57 um, and a grid origin of 2.523 um would keep
+every pin edge at least 0.765 um from a worker edge. ``global_route
+-grid_origin {2523 0}`` left the gcell grid at the origin, so the idea is
+still untested.
+
+5 Not checked
 =============
 
-Nothing after global routing was reached in this run.
+Nothing after global routing was reached. Hold at SS in the test modes,
+the ECO stage, fill, GDS, the views and the whole sign-off run are open.

@@ -18,6 +18,7 @@ place_01   0da915a   placement  +19.5      0          n/a     n/a        n/a    
 place_02   499abd0   placement  +16.1      0          n/a     n/a        n/a       18,752 um2
 cts_01     7076746   clock tree +10.7      0          +2.7    n/a        n/a       20,355 um2
 route_01   7076746   routing    -52.9      -52.9      +2.5    0          stopped   20,501 um2
+route_01b  ddcb286   routing    -36.1      -36.1      -4.5    0          stopped   20,523 um2
 ========== ========= ========== ========== ========== ======= ========== ========= ==============
 
 Records: synth_01 (``synth_01.rst``), place_01 (``place_01.rst``), cts_01

@@ -360,7 +360,8 @@ module scan_shift_tb;
       $display("expected %0d capture pulses, %0d shift starts and %0d test_se switches", rounds, rounds + 1, 2 * rounds);
       clock_errors++;
     end
-    if (shift_compared < CHAINS * (2 * rounds + 1) * shortest) begin
+    // A flop that captured an unknown value is unloaded as x and not compared.
+    if (shift_compared < CHAINS * (2 * rounds + 1) * shortest - capture_unknown) begin
       $display("too few scan bits compared");
       shift_errors++;
     end

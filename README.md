@@ -11,15 +11,14 @@ SS, 0.63 V, 100 C.
 
 The design is **not signed off**. The RTL passes its testbench, coverage and
 mutants. The flow runs from synthesis through scan stitching, the clock tree
-and global routing; the first detailed route stopped on SRAM pin access and
-is being rerun (see Status). No GDS, hand-off view or whole sign-off run
-exists yet.
+and global routing. Detailed routing stops on SRAM pin access (see Status),
+so no GDS, hand-off view or whole sign-off run exists yet.
 
 ## Targets and results
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Clock, core_clk at SS | 943 ps | -52.9 ps at global route, one clock gate enable (+10.7 ps after the tree) | route_01, cts_01 |
+| Clock, core_clk at SS | 943 ps | -36.1 ps at global route, three clock gate enables (+10.7 ps after the tree) | route_01b, cts_01 |
 | Lane-cycles per 16x16 block | at most 1,890 | 1,792 (896 cycles x 2 lanes) | bench workload run, RTL 0da915a |
 | Directional lanes | 2 to 4 | 2 | runs/synth_01.rst |
 | Placed instances | about 50,000 | 91,348 placed before the tree (taps excluded) | place_01 |
@@ -28,7 +27,7 @@ exists yet.
 | core_clk skew, four groups | 80 ps | 174.8 ps (open) | cts_01, scripts/clock_skew.tcl |
 | Static IR drop | 2.4% at the workload | not yet measured | |
 | Shift IR drop | 2.4% | 0.59% VDD, 0.70% VSS (trial, placement parasitics) | cts_01 database, scripts/shift_ir.sh |
-| Hold in func, shift, capture | closed at SS and FF | +2.5 ps at global route (func, SS and FF); shift and capture repaired at FF | route_01, cts_01 |
+| Hold in func, shift, capture | closed at SS and FF | -4.5 ps at global route (func, SS and FF); shift and capture repaired at FF | route_01b, cts_01 |
 
 ## Status
 
@@ -50,15 +49,21 @@ Closed:
   and the scan shift simulation (scripts/scan_shift_sim.sh).
 
 Open:
-- Detailed routing, the ECO stage, GDS, hand-off views and the whole
-  sign-off run (`make signoff`). The first detailed route stopped with
-  DRT-0255 on SRAM data pins (runs/route_01.rst). RTL freeze is not declared.
+- Detailed routing stops with DRT-0255 on data pins of the above-line SRAMs
+  (and of the rate tables in one attempt) in its first iteration. The
+  failing router workers have an edge within 0.55 um of the pin edge; the
+  diagnosis and the untested fix are in runs/route_01.rst. The ECO stage,
+  fill, GDS, hand-off views and the whole sign-off run (`make signoff`) are
+  scripted but have not run. RTL freeze is not declared.
 - core_clk skew is 174.8 ps against 80 ps: the clock gates' subtrees are
   balanced only coarsely against each other (runs/cts_01.rst). It also
   costs the hold buffers on the scan paths and the one setup miss at a
   clock gate enable.
 - Utilization is 56% after the tree against 48% (signoff/pending).
 - The SRAM hold mutant (shift mode only) has no test.
+- The scan shift simulation passed on the netlist after the tree and hold
+  repair (4_4_capture_hold, 42,203 bits unloaded without error, 448 flops
+  capturing unknown values), not on a final netlist.
 - CI takes over 30 minutes on a clean clone, above the 20-minute aim, mostly
   in timing-driven global placement of 91,000 cells.
 
