@@ -11,7 +11,9 @@ Mealybug-IMD ime_array integration
 
 ``make views`` builds the hand-off views of ``ime_array`` from a clean
 checkout, and ``make signoff`` builds them and runs the whole sign-off. The
-table lists each view and where the build leaves it.
+table lists each view and where the build leaves it. None of them has been
+built yet, because detailed routing stops on SRAM pin access (run
+route_01).
 
 ================== ============================================== ==============================
 View               Content                                        File

@@ -192,6 +192,12 @@ group g + 1 has captured, so the capture is clean and 3.75 ns are left for
 setup. Scan flops are ``SDFH`` cells, which have only a QN output, so chains
 invert where the stitching passes QN on.
 
+The shift and capture modes are timed with ``test_se`` at its steady value
+(1 in shift, 0 in capture). It switches only in the middle of the dead
+period, 3.75 ns after the last rising group clock edge and 2.5 ns before
+the next, and the test clock testbench and the scan shift simulation fail
+when it switches anywhere else.
+
 Groups are contiguous spans of the strip, and no group holds more than 30%
 of the scanned flops. The map below follows the flop counts of the synthesis
 with two lanes (13,674 scanned flops).
