@@ -85,8 +85,12 @@ away. The pins sit on every M4 track along the edge, so a worker edge that
 close leaves no room for the pins' escape. Worker edges follow the gcell
 grid, seven gcells of 0.57 um, and a grid origin of 2.523 um would keep
 every pin edge at least 0.765 um from a worker edge. ``global_route
--grid_origin {2523 0}`` left the gcell grid at the origin, so the idea is
-still untested.
+-grid_origin {2523 0}`` reported that origin (GRT-0023) but left the gcell
+grid and the worker edges at 0. A fresh global and detailed route of the
+4_4_capture_hold database with it stopped with 6 errors, all in workers
+whose edge is x = 111.72 um beside the first above-line SRAM, so the idea
+is still untested. Moving the macros by a fraction of a worker, or a
+wider pin keep-out, are the other ways to test it.
 
 5 Not checked
 =============
