@@ -89,8 +89,19 @@ every pin edge at least 0.765 um from a worker edge. ``global_route
 grid and the worker edges at 0. A fresh global and detailed route of the
 4_4_capture_hold database with it stopped with 6 errors, all in workers
 whose edge is x = 111.72 um beside the first above-line SRAM, so the idea
-is still untested. Moving the macros by a fraction of a worker, or a
-wider pin keep-out, are the other ways to test it.
+is not confirmed that way.
+
+A last check moved the four failing macros in a copy of the
+4_4_capture_hold database, by 0.594 um (above-line) and 0.324 um (rate
+tables) to the east, so that every pin edge lies 0.74 um or more from a
+worker edge, and ran global routing and detailed routing again. The first
+iteration then completed without a single DRT-0255, with 35,228
+violations and 815,573 um of wire, where every earlier attempt had stopped
+before 20% of it. The moved macros' supply connections were not redone in
+that copy, so its violation count is not a measure of the route. The fix
+for the next run is in the macro placement: each SRAM pin edge is to lie
+at least 0.75 um from a multiple of 3.99 um (seven 0.57 um gcells) from
+the core origin.
 
 5 Not checked
 =============

@@ -51,8 +51,10 @@ Closed:
 Open:
 - Detailed routing stops with DRT-0255 on data pins of the above-line SRAMs
   (and of the rate tables in one attempt) in its first iteration. The
-  failing router workers have an edge within 0.55 um of the pin edge; the
-  diagnosis and the untested fix are in runs/route_01.rst. The ECO stage,
+  failing router workers have an edge within 0.55 um of the pin edge. With
+  those macros moved by a fraction of a micron in a copy of the database,
+  the first routing iteration completed without the error, so the macro
+  placement is to keep pin edges clear of worker edges (runs/route_01.rst). The ECO stage,
   fill, GDS, hand-off views and the whole sign-off run (`make signoff`) are
   scripted but have not run. RTL freeze is not declared.
 - core_clk skew is 174.8 ps against 80 ps: the clock gates' subtrees are
