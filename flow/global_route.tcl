@@ -15,29 +15,6 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -clock  M4-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
 
-# Every SRAM pin sits on one edge, and the gcell column along that edge is
-# partly over the macro. Without a cut there, the guides of a macro's data
-# pins all ran down that one M3 column and detailed routing found no path
-# (DRT-0255), so M3 loses most of its capacity in a strip beside each pin
-# edge and the guides spread over the pin keep-out.
-set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-foreach inst [[ord::get_db_block] getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  set box [$inst getBBox]
-  set y_min [expr {double([$box yMin]) / $dbu}]
-  set y_max [expr {double([$box yMax]) / $dbu}]
-  if {[$inst getOrient] eq "MY"} {
-    set x_min [expr {double([$box xMax]) / $dbu}]
-    set x_max [expr {$x_min + 2.0}]
-  } else {
-    set x_max [expr {double([$box xMin]) / $dbu}]
-    set x_min [expr {$x_max - 2.0}]
-  }
-  set_global_routing_region_adjustment [list $x_min $y_min $x_max $y_max] -layer M3 -adjustment 0.8
-}
-
 pin_access
 global_route -congestion_iterations 50 \
   -congestion_report_file $flow_dir/reports/5_1_congestion.rpt -verbose

@@ -63,11 +63,16 @@ foreach {name orient} $order {
 }
 
 # ---------------------------------------------------------------- placement
-# The row is centred on the core and sits on the north edge, with its
-# bottom on a row boundary so that the rows below stay whole.
+# The row is centred on the core, with room for the moves off the router's
+# worker edges below, and sits on the north edge, with its bottom on a row
+# boundary so that the rows below stay whole.
 set centre [expr {([$core xMin] + [$core xMax]) / 2}]
-set x [expr {$centre - $row_width / 2}]
+set x [expr {$centre - ($row_width + 8 * 2 * [to_dbu $::env(MACRO_PIN_CLEARANCE)]) / 2}]
 set x [expr {[$core xMin] + (($x - [$core xMin]) / $site_width) * $site_width}]
+
+set worker_pitch   [to_dbu $::env(ROUTE_WORKER_PITCH)]
+set pin_clearance  [to_dbu $::env(MACRO_PIN_CLEARANCE)]
+set pin_edge_shift [expr {-[[$block getDieArea] xMin]}]
 
 set keepouts {}
 set channels {}
@@ -79,6 +84,21 @@ foreach {name orient} $order {
   set height [$master getHeight]
   set rows   [expr {($height + $row_height - 1) / $row_height}]
   set y      [expr {[$core yMax] - $rows * $row_height}]
+
+  # The detailed router cuts the die into worker boxes of ROUTE_WORKER_PITCH
+  # from the die origin. A worker edge close to an SRAM pin edge gave the
+  # workers beside it no path to the data pins (DRT-0255), so the macro is
+  # moved east, a site at a time, until its pin edge clears every worker
+  # edge by MACRO_PIN_CLEARANCE.
+  set pin_edge [expr {$orient eq "MY" ? $x + $width : $x}]
+  while {1} {
+    set phase [expr {($pin_edge + $pin_edge_shift) % $worker_pitch}]
+    if {$phase >= $pin_clearance && $worker_pitch - $phase >= $pin_clearance} {
+      break
+    }
+    set x        [expr {$x + $site_width}]
+    set pin_edge [expr {$pin_edge + $site_width}]
+  }
 
   $inst setOrient $orient
   $inst setLocation $x $y

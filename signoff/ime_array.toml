@@ -5,6 +5,10 @@
 include = ["signoff/ime_array.limits.toml", "signoff/ime_array.power.toml"]
 design = "design.json"
 
+# About 110,000 placed cells: every tool of the run gets four times its
+# usual time-out.
+patience = 4
+
 [files]
 synth = "build/flow/1_synth.v"
 odb   = "build/flow/6_final.odb"
