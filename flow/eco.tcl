@@ -16,6 +16,107 @@ set hold  [expr {[sta::worst_slack_cmd min] * 1e12}]
 utl::info FLW 20 [format "routed: setup %.1f ps, hold %.1f ps" $setup $hold]
 report_tns
 
+# ---------------------------------------------------------------- clock gates
+# A clock gate high in its group tree sees the clock long before the
+# registers that drive its enable (about 140 ps for the sequencer's context
+# gates on route_01), and repair_timing cannot win that back in the enable
+# logic. Where an enable misses setup and the gate's own registers are
+# clocked earlier than the mean of all core_clk registers, clock buffers go
+# in front of the gate's clock pin: one for each step of the miss, no more
+# than max_buffers, and never so many that the gate's registers would be
+# clocked later than that mean.
+
+namespace eval clock_gate_enable {
+  variable buffer BUFx4_ASAP7_75t_L
+}
+
+proc clock_gate_enable::register_pins {net} {
+  set out {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst   [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master] || [string match INV* $master]} {
+      set output [$inst findITerm Y]
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        lappend out {*}[register_pins [$output getNet]]
+      }
+    } elseif {![string match ICG* $master]} {
+      lappend out "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  return $out
+}
+
+proc clock_gate_enable::mean_arrival {pins} {
+  set sum 0.0
+  set count 0
+  foreach pin $pins {
+    set arrival [get_property [get_pins $pin] arrival_max_rise]
+    if {$arrival ne "" && $arrival > 0} {
+      set sum [expr {$sum + $arrival}]
+      incr count
+    }
+  }
+  return [expr {$count ? $sum / $count : ""}]
+}
+
+proc clock_gate_enable::run {step max_buffers {margin 0.0}} {
+  variable buffer
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+
+  set failing {}
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set slack [get_property [get_pins [$inst getName]/ENA] slack_max]
+    if {$slack ne "" && $slack < $margin} {
+      lappend failing [list $inst $slack]
+    }
+  }
+  if {![llength $failing]} {
+    utl::info FLW 40 "clock gate enables: none below $margin ps of setup slack"
+    return 0
+  }
+
+  set all {}
+  foreach pin [all_registers -clock_pins] {
+    if {![string match ICG* [get_property [get_cells -of_objects $pin] ref_name]] &&
+        "core_clk" in [lmap clock [get_property $pin clocks] {get_name $clock}]} {
+      lappend all [get_full_name $pin]
+    }
+  }
+  set target [mean_arrival $all]
+
+  set inserted 0
+  foreach item $failing {
+    lassign $item inst slack
+    set name [$inst getName]
+    set mean [mean_arrival [register_pins [[$inst findITerm GCLK] getNet]]]
+    set count [expr {min($max_buffers, int(ceil(($margin - $slack) / $step)))}]
+    if {$mean ne ""} {
+      set count [expr {min($count, int(floor(($target - $mean) / $step)))}]
+    }
+    set count [expr {max($count, 0)}]
+    utl::info FLW 41 [format "%s: enable slack %.1f ps, registers %.1f ps against %.1f ps, %d buffers" \
+      $name $slack [expr {$mean eq "" ? 0 : $mean}] $target $count]
+    lassign [$inst getLocation] x y
+    for {set i 0} {$i < $count} {incr i} {
+      set net [get_name [get_nets -of_objects [get_pins $name/CLK]]]
+      insert_buffer -buffer_cell $buffer -net $net -load_pins [get_pins $name/CLK] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name clock_gate_enable_$inserted -net_name clock_gate_enable_net_$inserted
+      incr inserted
+    }
+  }
+  utl::info FLW 42 "clock gate enables: $inserted buffers"
+  return $inserted
+}
+
 # ---------------------------------------------------------------- round
 # Only cells that repair adds or resizes may move. Their nets, and every net
 # whose pins changed, lose their wires and are routed again.
@@ -31,6 +132,7 @@ if {$setup < 0 || $hold < 0} {
   }
 
   global_route -start_incremental
+  clock_gate_enable::run 20.0 4
   repair_timing -setup -setup_margin 5 -repair_tns 100
   repair_timing -hold -hold_margin 5 -max_buffer_percent 5
   foreach inst [$block getInsts] {
