@@ -48,8 +48,6 @@ STAGE_ENV := \
   MACRO_HALO='$(MACRO_HALO)' \
   MACRO_PIN_HALO='$(MACRO_PIN_HALO)' \
   MACRO_CHANNEL='$(MACRO_CHANNEL)' \
-  ROUTE_WORKER_PITCH='$(ROUTE_WORKER_PITCH)' \
-  MACRO_PIN_CLEARANCE='$(MACRO_PIN_CLEARANCE)' \
   BUMP_PITCH='$(BUMP_PITCH)' \
   PLACE_DENSITY='$(PLACE_DENSITY)' \
   BACKEND_DONT_USE='$(BACKEND_DONT_USE)' \
@@ -106,7 +104,7 @@ synth: $(FLOW)/1_synth.v
 
 # ---------------------------------------------------------------- floorplan
 $(eval $(call stage,2_1_floorplan,$(FLOW)/1_synth.v,floorplan.tcl,$(CORE_UTILIZATION) $(CORE_ASPECT) $(ROW_HEIGHT)))
-$(eval $(call stage,2_2_macros,$(FLOW)/2_1_floorplan.odb,macros.tcl,$(MACRO_HALO) $(MACRO_PIN_HALO) $(MACRO_CHANNEL) $(ROUTE_WORKER_PITCH) $(MACRO_PIN_CLEARANCE)))
+$(eval $(call stage,2_2_macros,$(FLOW)/2_1_floorplan.odb,macros.tcl,$(MACRO_HALO) $(MACRO_PIN_HALO) $(MACRO_CHANNEL)))
 $(eval $(call stage,2_3_pins,$(FLOW)/2_2_macros.odb,pins.tcl,))
 $(eval $(call stage,2_4_power,$(FLOW)/2_3_pins.odb,power.tcl,$(BUMP_PITCH)))
 $(eval $(call stage,2_5_taps,$(FLOW)/2_4_power.odb,taps.tcl,))

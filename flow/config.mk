@@ -54,12 +54,6 @@ MACRO_PIN_HALO          = 6
 # soft blockage between two facing pin keep-outs, for SRAM hold buffers
 MACRO_CHANNEL           = 4
 
-# The detailed router's worker boxes are seven 0.57 um gcells wide from the
-# die origin. Workers with an edge 0.53 um or less from an SRAM pin edge
-# found no path to its pins (DRT-0255); 0.66 um and more routed.
-ROUTE_WORKER_PITCH      = 3.99
-MACRO_PIN_CLEARANCE     = 0.75
-
 # ---------------------------------------------------------------- power
 BUMP_PITCH              = 50
 

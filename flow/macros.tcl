@@ -63,16 +63,39 @@ foreach {name orient} $order {
 }
 
 # ---------------------------------------------------------------- placement
-# The row is centred on the core, with room for the moves off the router's
-# worker edges below, and sits on the north edge, with its bottom on a row
-# boundary so that the rows below stay whole.
+# The row is centred on the core and sits on the north edge, with its
+# bottom on a row boundary so that the rows below stay whole.
 set centre [expr {([$core xMin] + [$core xMax]) / 2}]
-set x [expr {$centre - ($row_width + 8 * 2 * [to_dbu $::env(MACRO_PIN_CLEARANCE)]) / 2}]
+set x [expr {$centre - $row_width / 2}]
 set x [expr {[$core xMin] + (($x - [$core xMin]) / $site_width) * $site_width}]
 
-set worker_pitch   [to_dbu $::env(ROUTE_WORKER_PITCH)]
-set pin_clearance  [to_dbu $::env(MACRO_PIN_CLEARANCE)]
-set pin_edge_shift [expr {-[[$block getDieArea] xMin]}]
+# M4 tracks of the floorplan, and the centre of the lowest M4 pin of each
+# master's signal pins above its bottom edge (the same for both masters).
+set m4_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
+lassign [$m4_grid getGridPatternY 0] m4_origin m4_count m4_pitch
+set pin_offsets {}
+foreach {name orient} $order {
+  set master [[$block findInst $name] getMaster]
+  set lowest ""
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[[$box getTechLayer] getName] eq "M4" &&
+            ($lowest eq "" || [$box yMin] < [lindex $lowest 0])} {
+          set lowest [list [$box yMin] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        }
+      }
+    }
+  }
+  lappend pin_offsets [lindex $lowest 1]
+}
+if {[llength [lsort -unique $pin_offsets]] != 1} {
+  utl::error FLW 2 "SRAM masters differ in their lowest M4 pin offset: $pin_offsets"
+}
+set pin_offset [lindex $pin_offsets 0]
 
 set keepouts {}
 set channels {}
@@ -85,19 +108,13 @@ foreach {name orient} $order {
   set rows   [expr {($height + $row_height - 1) / $row_height}]
   set y      [expr {[$core yMax] - $rows * $row_height}]
 
-  # The detailed router cuts the die into worker boxes of ROUTE_WORKER_PITCH
-  # from the die origin. A worker edge close to an SRAM pin edge gave the
-  # workers beside it no path to the data pins (DRT-0255), so the macro is
-  # moved east, a site at a time, until its pin edge clears every worker
-  # edge by MACRO_PIN_CLEARANCE.
-  set pin_edge [expr {$orient eq "MY" ? $x + $width : $x}]
-  while {1} {
-    set phase [expr {($pin_edge + $pin_edge_shift) % $worker_pitch}]
-    if {$phase >= $pin_clearance && $worker_pitch - $phase >= $pin_clearance} {
-      break
-    }
-    set x        [expr {$x + $site_width}]
-    set pin_edge [expr {$pin_edge + $site_width}]
+  # Every SRAM pin is a small M4 square on the pin edge. Placed only on a
+  # row boundary, the macros had their pins between two M4 tracks
+  # (DRT-0418, no pins on routing grid, for all of them), and the router
+  # found no path to some of them (DRT-0255). The bottom edge goes down,
+  # a row at a time, until the first pin's centre lies on an M4 track.
+  while {($y + $pin_offset - $m4_origin) % $m4_pitch != 0} {
+    set y [expr {$y - $row_height}]
   }
 
   $inst setOrient $orient
@@ -114,6 +131,24 @@ foreach {name orient} $order {
     set channel_x [expr {$x + $width + $pin_halo}]
     lappend channels [list $channel_x [expr {$y - $halo}] \
                            [expr {$channel_x + $soft_channel}] [$core yMax]]
+  }
+
+  set off_grid 0
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[[$box getTechLayer] getName] eq "M4" &&
+            ($y + ([$box yMin] + [$box yMax]) / 2 - $m4_origin) % $m4_pitch != 0} {
+          incr off_grid
+        }
+      }
+    }
+  }
+  if {$off_grid} {
+    utl::error FLW 3 "$name: $off_grid M4 pin shapes off the M4 tracks"
   }
 
   utl::report [format "%-26s %-3s at (%.3f, %.3f)" $name $orient \
