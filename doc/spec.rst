@@ -217,7 +217,9 @@ Group   Units                                               Flops      Share
 The core is a 4:1 rectangle sized from the first synthesis at 48%
 utilization, with a whole number of 0.27 um rows. The first estimate, 6,500
 um2 of cells and 4,916 um2 of macros, gives 23,780 um2, about 308 x 77 um.
-The eight macros stand upright in one row at the centre of the north edge:
+The eight macros stand upright in one row at the centre of the north edge,
+lowered by whole rows (0.27 um on this floorplan) so that their pins lie on M4
+tracks:
 the above-line pair to the west, the four source macros in the middle and the
 two rate macros to the east, with pins facing the unit that uses them. The
 band below the macros, the core height less 46 um, holds the input,

@@ -101,7 +101,9 @@ foreach {name orient} $planned {
   if {[$inst getOrient] ne $orient} {
     fail "$name is [$inst getOrient], planned $orient"
   }
-  if {[$core yMax] - [$box yMax] >= $row_height} {
+  # The row is lowered by whole rows until the SRAM pins lie on M4 tracks,
+  # which stays inside the macro's own keep-out.
+  if {[$core yMax] - [$box yMax] >= $halo} {
     fail "$name top is [um [expr {[$core yMax] - [$box yMax]}]] um below the north edge"
   }
   if {[$box xMin] <= $previous_x} {
