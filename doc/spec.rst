@@ -325,4 +325,9 @@ SRAM hold ``~test_se`` stuck at 1   Visible only in shift mode, which the
 12 Status
 =========
 
-The RTL is not frozen yet.
+The RTL is frozen at commit 0da915a, the RTL of the first full pass
+(``runs/full_01.rst``). No report of that pass up to global routing
+called for an RTL change: the clock gate enable setup misses of route_01
+did not recur there (+5.0 ps at SS), and the ECO stage answers them in
+the flow, with a later clock at those gates, should they return. A later RTL change needs a
+reason from a report, a review or a failing test, named in its commit.

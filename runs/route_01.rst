@@ -103,6 +103,12 @@ for the next run is in the macro placement: each SRAM pin edge is to lie
 at least 0.75 um from a multiple of 3.99 um (seven 0.57 um gcells) from
 the core origin.
 
+Later finding (full_01): the worker-edge rule did not hold. With it
+applied, detailed routing stopped at other SRAMs. The cause is that the
+SRAM pins lay between M4 tracks (DRT-0418 for every signal pin), so each
+pin's access depended on an M3 or M5 track crossing it, which moves with
+the macro's x position. See ``full_01.rst``, section 4.
+
 5 Not checked
 =============
 

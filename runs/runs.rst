@@ -19,11 +19,15 @@ place_02   499abd0   placement  +16.1      0          n/a     n/a        n/a    
 cts_01     7076746   clock tree +10.7      0          +2.7    n/a        n/a       20,355 um2
 route_01   7076746   routing    -52.9      -52.9      +2.5    0          stopped   20,501 um2
 route_01b  ddcb286   routing    -36.1      -36.1      -4.5    0          stopped   20,523 um2
+full_01    d37cd0a   placement  +20.4      0          n/a     n/a        n/a       18,748 um2
+full_01    d37cd0a   clock tree +10.3      0          +2.9    n/a        n/a       20,134 um2
+full_01    d37cd0a   global rt. +5.0       0          +2.0    0          n/a       20,442 um2
 ========== ========= ========== ========== ========== ======= ========== ========= ==============
 
 Records: synth_01 (``synth_01.rst``), place_01 (``place_01.rst``), cts_01
-(``cts_01.rst``, which covers place_02 too) and route_01
-(``route_01.rst``). Every run from place_01 on is from the RTL of 0da915a;
+(``cts_01.rst``, which covers place_02 too), route_01 (``route_01.rst``)
+and full_01 (``full_01.rst``, the first full pass, whose clock tree row
+is after the functional repair at SS and FF). Every run from place_01 on is from the RTL of 0da915a;
 the commit column gives the flow scripts. place_01 used those of 2b4c110.
 Cell area is the placed design area that the flow reports, macros
 included.

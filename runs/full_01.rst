@@ -1,0 +1,105 @@
+.. ===========================================================================
+.. full_01.rst : first full pass, synthesis to GDS and the whole sign-off run
+.. ===========================================================================
+
+======================================
+Run full_01: first full pass
+======================================
+
+1 Run
+=====
+
+The RTL of commit 0da915a went through every stage of the Makefile, from
+the floorplan to GDS and the hand-off views (``make views``, eight threads),
+with the flow scripts of commit d37cd0a (synthesis from the earlier run of
+the same RTL and synthesis settings). The whole sign-off run and the
+project's own checks then ran on the final views (``make signoff``).
+
+2 Floorplan
+===========
+
+================================= ==========================================
+Item                              Figure
+================================= ==========================================
+Synthesized cell area             12,512.5 um2 (1_synth, standard cells)
+SRAM area                         4,915.7 um2 (eight macros)
+Core outline at 48%               381.24 x 95.31 um, 36,336 um2, 353 rows
+Die                               383.40 x 97.47 um
+Utilization at the floorplan      47.96%
+Utilization after global route    56% (design area 20,442 um2)
+================================= ==========================================
+
+The macros stand in one row on the north edge with their bottom at
+54.00 um, one row lower than in route_01, so that every SRAM signal pin
+lies on an M4 track (section 4).
+
+3 Figures by stage
+==================
+
+Slack is in ps at SS in the functional mode, with the parasitics of the
+stage (placement estimate up to 4_4, global route at 5_1). Hold is the
+worst over the corners that the stage loads.
+
+================== ========= ========= ============ =========================
+Stage              Setup     Hold      Hold buffers Note
+================== ========= ========= ============ =========================
+3_place            +20.4     n/a       0            ideal clocks
+4_1_cts            n/a       n/a       0            125 delay buffers
+4_2_repair         +10.3     +2.9      9,850        SS and FF, func
+4_3_shift_hold     n/a       +5.1      0            shift, FF alone
+4_4_capture_hold   n/a       +5.0      4,410        capture, FF alone
+5_1_grt            +5.0      +2.0      765          no overflow, 109,254 cells
+================== ========= ========= ============ =========================
+
+Global routing ended without overflow. Layer use from the final congestion
+report:
+
+======= ============ ============ =========
+Layer   Resource     Demand       Usage
+======= ============ ============ =========
+M2      823,137      403,031      48.96%
+M3      1,119,953    431,556      38.53%
+M4      862,278      318,011      36.88%
+M5      878,222      74,435       8.48%
+M6      607,259      170,702      28.11%
+M7      613,072      4,744        0.77%
+======= ============ ============ =========
+
+4 Detailed routing: the SRAM pin access fault
+=============================================
+
+The run of commit b10b81a, with the macros moved east so that their pin
+edges cleared the router's worker edges by 0.75 um (the fix that route_01
+proposed), stopped again in the first iteration of detailed routing with
+DRT-0255, now in every worker along the pin edges of the two above-line
+SRAMs and source banks 0 and 1, with pin edges 0.79 to 2.17 um inside the
+worker:
+
+::
+
+  Failed to find a path between pin u_edge.u_above0.u_macro/rd_out[10] and source aps:
+  [ERROR DRT-0255] Maze Route cannot find path of net u_edge.u_above0.macro_data\[10\] in worker of routeBox ( 103740 55860 ) ( 107730 59850 ).
+
+So the worker edge was not the cause. The same log warned for every signal
+pin of all eight SRAMs:
+
+::
+
+  [WARNING DRT-0418] Term u_cost.u_rate0.u_macro/rd_out[0] has no pins on routing grid
+
+Each SRAM signal pin is a 24 x 24 nm M4 square on the pin edge, the pins
+a whole number of M4 pitches apart. With the macro bottom at 54.27 um, the pin
+centres lay at 54.330 um and up, between the M4 tracks at 54.300 and
+54.348 um (origin 0.012 um, pitch 0.048 um). An off-track pin can then
+only be reached by a via from an M3 or M5 track that happens to cross its
+24 nm width, which depends on the macro's x position: that is why
+different macros failed after each move, and why the moves of route_01
+seemed to help. ``flow/macros.tcl`` now lowers the macro row a row at a
+time until the pin centres lie on M4 tracks (54.00 um) and stops the flow
+if any signal pin shape is still off them.
+
+In a copy of the b10b81a global-route database with the macros lowered by
+0.27 um and routed globally again, the first detailed routing iteration
+completed without DRT-0255 (six threads, 39 minutes, 33,609 violations,
+with the supply connections of the moved macros left as they were). The
+full_01 run itself gave no DRT-0418 warning.

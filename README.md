@@ -7,27 +7,36 @@ each by SATD plus lambda times a tabled rate, and returns the best four. It is
 one flat block in ASAP7 with eight SRAM macros, built for 943 ps (1.06 GHz) at
 SS, 0.63 V, 100 C.
 
-![placed layout](runs/place_01.png)
+![full_01 after global routing](runs/full_01_grt.png)
+
+*full_01 after global routing and its repair (5_1_grt, flow d37cd0a): the
+eight SRAMs on the north edge, 109,254 cells.*
 
 The design is **not signed off**. The RTL passes its testbench, coverage and
-mutants. The flow runs from synthesis through scan stitching, the clock tree
-and global routing. Detailed routing stops on SRAM pin access (see Status),
-so no GDS, hand-off view or whole sign-off run exists yet.
+mutants, and is frozen at commit 0da915a (doc/spec.rst, section 12). The
+first full pass (full_01, runs/full_01.rst) runs from the floorplan through
+the clock tree and global routing without overflow, and its detailed
+routing passes the first iteration that stopped every earlier attempt. No
+run has yet produced the routed database, GDS, hand-off views or a whole
+sign-off report: those stages are scripted in the Makefile and open.
 
 ## Targets and results
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Clock, core_clk at SS | 943 ps | -36.1 ps at global route, three clock gate enables (+10.7 ps after the tree) | route_01b, cts_01 |
+| Clock, core_clk at SS | 943 ps | +5.0 ps at global route (+10.3 ps after the tree), placement and global-route parasitics | full_01, 5_1_grt and 4_2_repair |
 | Lane-cycles per 16x16 block | at most 1,890 | 1,792 (896 cycles x 2 lanes) | bench workload run, RTL 0da915a |
 | Directional lanes | 2 to 4 | 2 | runs/synth_01.rst |
-| Placed instances | about 50,000 | 91,348 placed before the tree (taps excluded) | place_01 |
-| Utilization | 48% | 48% at floorplan, 52% placed, 56% after the tree and hold repair (open) | place_02, cts_01 |
+| Placed instances | about 50,000 | 91,348 placed before the tree (taps excluded); 109,254 cells after global route | place_01, full_01 |
+| Utilization | 48% | 47.96% at floorplan, 52% placed, 56% after global route (open) | full_01 |
 | SLVT share | at most 35% | 6.3% of cells after the tree | cts_01, scripts/check_cells.tcl |
-| core_clk skew, four groups | 80 ps | 174.8 ps (open) | cts_01, scripts/clock_skew.tcl |
+| core_clk skew, four groups | 80 ps | 161.7 ps at global route (open) | full_01 5_1_grt, scripts/clock_skew.tcl |
 | Static IR drop | 2.4% at the workload | not yet measured | |
 | Shift IR drop | 2.4% | 0.59% VDD, 0.70% VSS (trial, placement parasitics) | cts_01 database, scripts/shift_ir.sh |
-| Hold in func, shift, capture | closed at SS and FF | -4.5 ps at global route (func, SS and FF); shift and capture repaired at FF | route_01b, cts_01 |
+| Hold in func, shift, capture | closed at SS and FF | +2.0 ps at global route (func, SS and FF); shift +5.1 ps and capture +5.0 ps at FF after their repairs | full_01 |
+
+Slack figures before detailed routing come from the flow's own estimates,
+not from sign-off.
 
 ## Status
 
@@ -36,12 +45,16 @@ Closed:
   (doc/units.rst), design review table (doc/design_review.rst) and
   integration notes (doc/integration.rst).
 - Reference model and generated test cases (model/, tests/cases/).
-- Full-size RTL with two lanes; `signoff run --only lock,design,bench,coverage,mutants`
-  passes (twelve bench runs, 26 of 30 and 18 of 20 mutants caught; the
-  survivors are listed with their reasons in the specification, section 11).
+- Full-size RTL with two lanes, frozen at 0da915a; `signoff run --only
+  lock,design,bench,coverage,mutants` passes (twelve bench runs, 26 of 30
+  and 18 of 20 mutants caught; the survivors are listed with their reasons
+  in the specification, section 11).
 - Scan: sixteen chains of 881 to 882 flops in four groups with three lockup
   latches, stitched by the flow after global placement, constrained by
   constraints/scan.sdc and held to the floorplan and scan rules in CI.
+- SRAM pin access: the macro row is placed so that every SRAM pin lies on an
+  M4 track; the pin access error that stopped detailed routing is gone
+  (runs/full_01.rst, section 4).
 - Own checks: test clock controller (scripts/check_test_clocks.sh), four-state
   reset simulation (scripts/reset_xcheck.sh), floorplan and chain rules
   (scripts/check_floorplan.tcl), skew (scripts/clock_skew.tcl), SLVT share and
@@ -49,25 +62,22 @@ Closed:
   and the scan shift simulation (scripts/scan_shift_sim.sh).
 
 Open:
-- Detailed routing stops with DRT-0255 on data pins of the above-line SRAMs
-  (and of the rate tables in one attempt) in its first iteration. The
-  failing router workers have an edge within 0.55 um of the pin edge. With
-  those macros moved by a fraction of a micron in a copy of the database,
-  the first routing iteration completed without the error, so the macro
-  placement is to keep pin edges clear of worker edges (runs/route_01.rst). The ECO stage,
-  fill, GDS, hand-off views and the whole sign-off run (`make signoff`) are
-  scripted but have not run. RTL freeze is not declared.
-- core_clk skew is 174.8 ps against 80 ps: the clock gates' subtrees are
-  balanced only coarsely against each other (runs/cts_01.rst). It also
-  costs the hold buffers on the scan paths and the one setup miss at a
-  clock gate enable.
-- Utilization is 56% after the tree against 48% (signoff/pending).
+- Detailed routing to the end, the timing ECO stage (with a later clock for
+  clock gates whose enable misses setup), fill, final netlist, SPEF and
+  SDC, GDS, LEF and Liberty at SS and FF, and the whole sign-off run with
+  the project's own checks on the final netlist (`make signoff`): scripted,
+  not yet run to the end. full_01's detailed routing had 33,782 violations
+  after its first iteration and was still converging when this was written.
+- core_clk skew is 161.7 ps against 80 ps: the clock gates' subtrees are
+  balanced only coarsely against each other, and the tree costs about
+  15,000 hold buffers (runs/cts_01.rst, runs/full_01.rst).
+- Utilization is 56% after global route against 48% (signoff/pending).
 - The SRAM hold mutant (shift mode only) has no test.
 - The scan shift simulation passed on the netlist after the tree and hold
-  repair (4_4_capture_hold, 42,203 bits unloaded without error, 448 flops
-  capturing unknown values), not on a final netlist.
-- CI takes over 30 minutes on a clean clone, above the 20-minute aim, mostly
-  in timing-driven global placement of 91,000 cells.
+  repair of cts_01 (42,203 bits unloaded without error, 448 flops capturing
+  unknown values), not on a final netlist.
+- CI takes about 30 minutes on a clean clone, above the 20-minute aim,
+  mostly in timing-driven global placement of 91,000 cells.
 
 ## Use
 
@@ -84,6 +94,8 @@ Flow targets, each stage rebuilt when its inputs' content changes:
 `make synth`, `make floorplan`, `make place`, `make cts`, `make route`,
 `make views` (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC) and
 `make signoff`, which builds everything and runs the whole sign-off and the
-project's own checks (scripts/signoff.sh). `make power-sources` regenerates
+project's own checks (scripts/signoff.sh); its first run, or one with
+`SIGNOFF_RECORD=1`, writes the figures that later runs are compared with to
+runs/signoff.csv. `make power-sources` regenerates
 the IR feed points in signoff/ime_array.power.toml. `build/` holds every
 run and is never committed.
