@@ -103,3 +103,55 @@ In a copy of the b10b81a global-route database with the macros lowered by
 completed without DRT-0255 (six threads, 39 minutes, 33,609 violations,
 with the supply connections of the moved macros left as they were). The
 full_01 run itself gave no DRT-0418 warning.
+
+5 Detailed routing
+==================
+
+Detailed routing (5_2_route, eight threads) converged to no violation in
+its sixth iteration, after 1 h 44 min, with a peak of 35.3 GB:
+
+================ ============
+Iteration        Violations
+================ ============
+0                33,782
+1                5,583
+2                3,973
+3                162
+4                1
+5                0
+================ ============
+
+It laid 810,761 um of wire (M2 193,669, M3 261,051, M4 212,180, M5
+41,650, M6 99,446, M7 2,764 um) and 1,209,851 vias.
+
+6 Timing after routing
+======================
+
+The ECO stage (5_3_eco) extracted the routed database for both corners
+from the platform's rules and read:
+
+::
+
+  [INFO FLW-0020] routed: setup 85.8 ps, hold -78.5 ps
+  [INFO FLW-0040] clock gate enables: none below 0.0 ps of setup slack
+  [INFO RSZ-0098] No setup violations found
+  [INFO RSZ-0046] Found 2781 endpoints with hold violations.
+
+Setup gained 81 ps over the global-route estimate, and no clock gate
+enable missed setup, so the later-clock step inserted nothing. Hold lost
+80 ps against the global-route estimate, on 2,781 endpoints; the worst is
+the scan input of a register in lane 1's SATD stage
+(``g_lane[1].u_lane.u_satd.s4_cand[4]$_DFF_P_/SI``), a neighbour-to-neighbour
+shift path exposed to the clock skew. The ECO's hold repair and
+incremental routing were running when this record was written; their
+outcome, fill, GDS, the views and the whole sign-off run are not recorded
+here.
+
+7 Not checked
+=============
+
+The routed hold miss has not been diagnosed beyond its worst endpoint:
+whether it comes from the routed clock wires against the M5 estimate used
+up to global routing, or from the extraction of both corners in one
+session, is not known. Hold at SS in the test modes, antennas, DRC, LVS,
+IR and the scan shift simulation on a final netlist have not run.

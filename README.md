@@ -15,16 +15,17 @@ eight SRAMs on the north edge, 109,254 cells.*
 The design is **not signed off**. The RTL passes its testbench, coverage and
 mutants, and is frozen at commit 0da915a (doc/spec.rst, section 12). The
 first full pass (full_01, runs/full_01.rst) runs from the floorplan through
-the clock tree and global routing without overflow, and its detailed
-routing passes the first iteration that stopped every earlier attempt. No
-run has yet produced the routed database, GDS, hand-off views or a whole
-sign-off report: those stages are scripted in the Makefile and open.
+the clock tree, global routing without overflow and detailed routing to no
+violation. Extracted, the routed block meets setup by 85.8 ps and misses
+hold by 78.5 ps. No run has yet produced the ECO result, GDS, hand-off
+views or a whole sign-off report: those stages are scripted in the
+Makefile and open.
 
 ## Targets and results
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Clock, core_clk at SS | 943 ps | +5.0 ps at global route (+10.3 ps after the tree), placement and global-route parasitics | full_01, 5_1_grt and 4_2_repair |
+| Clock, core_clk at SS | 943 ps | +85.8 ps routed and extracted, before the ECO (+5.0 ps at global route) | full_01, 5_3_eco log and 5_1_grt |
 | Lane-cycles per 16x16 block | at most 1,890 | 1,792 (896 cycles x 2 lanes) | bench workload run, RTL 0da915a |
 | Directional lanes | 2 to 4 | 2 | runs/synth_01.rst |
 | Placed instances | about 50,000 | 91,348 placed before the tree (taps excluded); 109,254 cells after global route | place_01, full_01 |
@@ -33,10 +34,10 @@ sign-off report: those stages are scripted in the Makefile and open.
 | core_clk skew, four groups | 80 ps | 161.7 ps at global route (open) | full_01 5_1_grt, scripts/clock_skew.tcl |
 | Static IR drop | 2.4% at the workload | not yet measured | |
 | Shift IR drop | 2.4% | 0.59% VDD, 0.70% VSS (trial, placement parasitics) | cts_01 database, scripts/shift_ir.sh |
-| Hold in func, shift, capture | closed at SS and FF | +2.0 ps at global route (func, SS and FF); shift +5.1 ps and capture +5.0 ps at FF after their repairs | full_01 |
+| Hold in func, shift, capture | closed at SS and FF | -78.5 ps routed and extracted, func, before the ECO's hold repair (+2.0 ps at global route); shift +5.1 ps and capture +5.0 ps at FF after their repairs, placement parasitics | full_01 |
 
-Slack figures before detailed routing come from the flow's own estimates,
-not from sign-off.
+Slack figures come from the flow's own estimates and extraction, not from
+sign-off.
 
 ## Status
 
@@ -53,8 +54,8 @@ Closed:
   latches, stitched by the flow after global placement, constrained by
   constraints/scan.sdc and held to the floorplan and scan rules in CI.
 - SRAM pin access: the macro row is placed so that every SRAM pin lies on an
-  M4 track; the pin access error that stopped detailed routing is gone
-  (runs/full_01.rst, section 4).
+  M4 track; detailed routing of full_01 converged to no violation in six
+  iterations (runs/full_01.rst, sections 4 and 5).
 - Own checks: test clock controller (scripts/check_test_clocks.sh), four-state
   reset simulation (scripts/reset_xcheck.sh), floorplan and chain rules
   (scripts/check_floorplan.tcl), skew (scripts/clock_skew.tcl), SLVT share and
@@ -62,12 +63,12 @@ Closed:
   and the scan shift simulation (scripts/scan_shift_sim.sh).
 
 Open:
-- Detailed routing to the end, the timing ECO stage (with a later clock for
-  clock gates whose enable misses setup), fill, final netlist, SPEF and
-  SDC, GDS, LEF and Liberty at SS and FF, and the whole sign-off run with
-  the project's own checks on the final netlist (`make signoff`): scripted,
-  not yet run to the end. full_01's detailed routing had 33,782 violations
-  after its first iteration and was still converging when this was written.
+- Hold after routing: -78.5 ps on 2,781 endpoints, the worst on a scan input
+  fed by its chain neighbour, not yet diagnosed. The timing ECO stage (hold repair,
+  and a later clock for clock gates whose enable misses setup), fill, final
+  netlist, SPEF and SDC, GDS, LEF and Liberty at SS and FF, and the whole
+  sign-off run with the project's own checks on the final netlist
+  (`make signoff`) are scripted but not yet run to the end.
 - core_clk skew is 161.7 ps against 80 ps: the clock gates' subtrees are
   balanced only coarsely against each other, and the tree costs about
   15,000 hold buffers (runs/cts_01.rst, runs/full_01.rst).
