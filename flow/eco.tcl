@@ -9,7 +9,18 @@ set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE) {slow fast}
 source [file join [file dirname [info script]] keep_test_clocks.tcl]
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+
+# One extraction, loaded into each timing corner by name: parasitics left
+# to the session's default reach one corner only.
+proc extract_both_corners {} {
+  global flow_dir
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $flow_dir/5_3_eco_extracted.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $flow_dir/5_3_eco_extracted.spef
+  }
+}
+extract_both_corners
 
 set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
 set hold  [expr {[sta::worst_slack_cmd min] * 1e12}]
@@ -171,7 +182,10 @@ if {$setup < 0 || $hold < 0} {
     }
   }
   utl::info FLW 21 "$touched nets rerouted"
-  global_route -end_incremental
+  # The detailed routes use more of some gcells than global routing allows
+  # itself, so the incremental global route ends congested (GRT-0116) and
+  # the detailed router resolves it.
+  global_route -end_incremental -allow_congestion
 
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
   set_routing_layers -clock  M4-$::env(MAX_ROUTING_LAYER)
@@ -180,7 +194,7 @@ if {$setup < 0 || $hold < 0} {
     -or_seed 42 \
     -verbose 1
 
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  extract_both_corners
   utl::info FLW 22 [format "after ECO: setup %.1f ps, hold %.1f ps" \
     [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
 }
