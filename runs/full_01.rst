@@ -127,31 +127,36 @@ It laid 810,761 um of wire (M2 193,669, M3 261,051, M4 212,180, M5
 6 Timing after routing
 ======================
 
-The ECO stage (5_3_eco) extracted the routed database for both corners
-from the platform's rules and read:
+The ECO stage (5_3_eco) extracts the routed database from the platform's
+rules. Its first run (flow d24ad31) left the parasitics to the session's
+default, which reached one corner only, and read:
 
 ::
 
   [INFO FLW-0020] routed: setup 85.8 ps, hold -78.5 ps
-  [INFO FLW-0040] clock gate enables: none below 0.0 ps of setup slack
-  [INFO RSZ-0098] No setup violations found
-  [INFO RSZ-0046] Found 2781 endpoints with hold violations.
 
-Setup gained 81 ps over the global-route estimate, and no clock gate
-enable missed setup, so the later-clock step inserted nothing. Hold lost
-80 ps against the global-route estimate, on 2,781 endpoints; the worst is
-the scan input of a register in lane 1's SATD stage
-(``g_lane[1].u_lane.u_satd.s4_cand[4]$_DFF_P_/SI``), a neighbour-to-neighbour
-shift path exposed to the clock skew. The ECO's hold repair and
-incremental routing were running when this record was written; their
-outcome, fill, GDS, the views and the whole sign-off run are not recorded
-here.
+It then stopped at the end of the incremental global route with GRT-0116
+(global routing finished with congestion). With the extraction read into
+the slow and fast corners by name and the incremental global route
+allowed to end congested (flow 7fbdf2c), the same routed database read:
+
+::
+
+  [INFO FLW-0020] routed: setup -13.3 ps, hold -16.8 ps
+  [INFO FLW-0040] clock gate enables: none below 0.0 ps of setup slack
+  [INFO RSZ-0094] Found 19 endpoints with setup violations.
+  [INFO RSZ-0046] Found 764 endpoints with hold violations.
+
+So the first figures were an artefact of the missing corner. The repair
+left +5.9 ps of setup (seven resized cells) and inserted 17 hold buffers
+for +5.0 ps of hold, on the repair's own estimate for the touched nets; no
+clock gate enable missed setup. The incremental detailed routing of the
+touched nets was running when this record was written; its outcome, fill,
+GDS, the views and the whole sign-off run are not recorded here.
 
 7 Not checked
 =============
 
-The routed hold miss has not been diagnosed beyond its worst endpoint:
-whether it comes from the routed clock wires against the M5 estimate used
-up to global routing, or from the extraction of both corners in one
-session, is not known. Hold at SS in the test modes, antennas, DRC, LVS,
-IR and the scan shift simulation on a final netlist have not run.
+The slack after the ECO's incremental routing has not been read from a
+fresh extraction. Hold at SS in the test modes, antennas, DRC, LVS, IR and
+the scan shift simulation on a final netlist have not run.

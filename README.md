@@ -16,16 +16,16 @@ The design is **not signed off**. The RTL passes its testbench, coverage and
 mutants, and is frozen at commit 0da915a (doc/spec.rst, section 12). The
 first full pass (full_01, runs/full_01.rst) runs from the floorplan through
 the clock tree, global routing without overflow and detailed routing to no
-violation. Extracted, the routed block meets setup by 85.8 ps and misses
-hold by 78.5 ps. No run has yet produced the ECO result, GDS, hand-off
-views or a whole sign-off report: those stages are scripted in the
-Makefile and open.
+violation. Extracted, the routed block misses setup by 13.3 ps and hold by
+16.8 ps before the ECO's repair. No run has yet produced the ECO result,
+GDS, hand-off views or a whole sign-off report: those stages are scripted
+in the Makefile and open.
 
 ## Targets and results
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Clock, core_clk at SS | 943 ps | +85.8 ps routed and extracted, before the ECO (+5.0 ps at global route) | full_01, 5_3_eco log and 5_1_grt |
+| Clock, core_clk at SS | 943 ps | -13.3 ps routed and extracted, before the ECO's repair (+5.0 ps at global route) | full_01, 5_3_eco log (flow 7fbdf2c) and 5_1_grt |
 | Lane-cycles per 16x16 block | at most 1,890 | 1,792 (896 cycles x 2 lanes) | bench workload run, RTL 0da915a |
 | Directional lanes | 2 to 4 | 2 | runs/synth_01.rst |
 | Placed instances | about 50,000 | 91,348 placed before the tree (taps excluded); 109,254 cells after global route | place_01, full_01 |
@@ -34,7 +34,7 @@ Makefile and open.
 | core_clk skew, four groups | 80 ps | 161.7 ps at global route (open) | full_01 5_1_grt, scripts/clock_skew.tcl |
 | Static IR drop | 2.4% at the workload | not yet measured | |
 | Shift IR drop | 2.4% | 0.59% VDD, 0.70% VSS (trial, placement parasitics) | cts_01 database, scripts/shift_ir.sh |
-| Hold in func, shift, capture | closed at SS and FF | -78.5 ps routed and extracted, func, before the ECO's hold repair (+2.0 ps at global route); shift +5.1 ps and capture +5.0 ps at FF after their repairs, placement parasitics | full_01 |
+| Hold in func, shift, capture | closed at SS and FF | -16.8 ps routed and extracted, func, SS and FF, before the ECO's hold repair (+2.0 ps at global route); shift +5.1 ps and capture +5.0 ps at FF after their repairs, placement parasitics | full_01 |
 
 Slack figures come from the flow's own estimates and extraction, not from
 sign-off.
@@ -63,9 +63,9 @@ Closed:
   and the scan shift simulation (scripts/scan_shift_sim.sh).
 
 Open:
-- Hold after routing: -78.5 ps on 2,781 endpoints, the worst on a scan input
-  fed by its chain neighbour, not yet diagnosed. The timing ECO stage (hold repair,
-  and a later clock for clock gates whose enable misses setup), fill, final
+- Timing after routing: -13.3 ps setup on 19 endpoints and -16.8 ps hold
+  on 764 before the ECO's repair, which reached +5.9 and +5.0 ps on its own
+  estimate; its incremental routing, a fresh extraction, fill, final
   netlist, SPEF and SDC, GDS, LEF and Liberty at SS and FF, and the whole
   sign-off run with the project's own checks on the final netlist
   (`make signoff`) are scripted but not yet run to the end.
