@@ -66,3 +66,7 @@ BACKEND_DONT_USE        = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* *_ASAP7_75t_R
 # ---------------------------------------------------------------- routing
 MIN_ROUTING_LAYER       = M2
 MAX_ROUTING_LAYER       = M7
+
+# Repair rounds of the ECO stage on the routed database. 0 takes the routed
+# database on unrepaired, for a pass to GDS and sign-off however dirty.
+ECO_ROUNDS             ?= 1

@@ -131,7 +131,9 @@ proc clock_gate_enable::run {step max_buffers {margin 0.0}} {
 # ---------------------------------------------------------------- round
 # Only cells that repair adds or resizes may move. Their nets, and every net
 # whose pins changed, lose their wires and are routed again.
-if {$setup < 0 || $hold < 0} {
+if {$::env(ECO_ROUNDS) == 0} {
+  utl::info FLW 23 "ECO_ROUNDS is 0: the routed database goes on unrepaired"
+} elseif {$setup < 0 || $hold < 0} {
   set block [ord::get_db_block]
   set before {}
   foreach inst [$block getInsts] {
