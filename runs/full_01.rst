@@ -150,13 +150,23 @@ allowed to end congested (flow 7fbdf2c), the same routed database read:
 So the first figures were an artefact of the missing corner. The repair
 left +5.9 ps of setup (seven resized cells) and inserted 17 hold buffers
 for +5.0 ps of hold, on the repair's own estimate for the touched nets; no
-clock gate enable missed setup. The incremental detailed routing of the
-touched nets was running when this record was written; its outcome, fill,
-GDS, the views and the whole sign-off run are not recorded here.
+clock gate enable missed setup.
+
+The incremental detailed route after that repair did not stay incremental.
+The stage's own count of nets whose wires it destroyed read 0
+(``FLW-0021``), since the incremental global route had already taken the
+touched nets' wires, and the router then read all 832,319 guides again and
+worked through the whole die from its first pass: at half of it the log
+read ``Completing 50% with 1588508 violations`` at 42.8 GB, against 47 GB
+on the machine, and the run was stopped. The ECO round is kept as scripted
+(one round by default) and open. ``ECO_ROUNDS=0`` (flow c7545f6) takes the
+routed database on unrepaired to fill, GDS, the views and sign-off, so that
+the first pass can reach them with its -13.3 ps setup and -16.8 ps hold
+misses; that pass was running when this record was written.
 
 7 Not checked
 =============
 
-The slack after the ECO's incremental routing has not been read from a
-fresh extraction. Hold at SS in the test modes, antennas, DRC, LVS, IR and
+The ECO round's incremental routing has not completed, so no repaired
+routed database exists. Hold at SS in the test modes, antennas, DRC, LVS, IR and
 the scan shift simulation on a final netlist have not run.

@@ -64,8 +64,10 @@ Closed:
 
 Open:
 - Timing after routing: -13.3 ps setup on 19 endpoints and -16.8 ps hold
-  on 764 before the ECO's repair, which reached +5.9 and +5.0 ps on its own
-  estimate; its incremental routing, a fresh extraction, fill, final
+  on 764. The ECO's repair reached +5.9 and +5.0 ps on its own estimate,
+  but its incremental detailed route rerouted the whole die from scratch
+  and was stopped (runs/full_01.rst, section 6); `make ... ECO_ROUNDS=0`
+  takes the routed database on unrepaired. A fresh extraction after repair, fill, final
   netlist, SPEF and SDC, GDS, LEF and Liberty at SS and FF, and the whole
   sign-off run with the project's own checks on the final netlist
   (`make signoff`) are scripted but not yet run to the end.
