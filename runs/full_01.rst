@@ -162,7 +162,11 @@ on the machine, and the run was stopped. The ECO round is kept as scripted
 (one round by default) and open. ``ECO_ROUNDS=0`` (flow c7545f6) takes the
 routed database on unrepaired to fill, GDS, the views and sign-off, so that
 the first pass can reach them with its -13.3 ps setup and -16.8 ps hold
-misses; that pass was running when this record was written.
+misses. In that pass the fill stage first stopped with DPL-0050 (no fillers
+found for SLVTN), since repair had placed SLVT cells and the list held LVT
+fillers only; with both thresholds listed (flow 2a4b4f1) it placed 134,288
+filler and decap cells. The final stage, GDS, views and the whole sign-off
+run were running when this record was written and are not recorded here.
 
 7 Not checked
 =============
