@@ -165,8 +165,16 @@ the first pass can reach them with its -13.3 ps setup and -16.8 ps hold
 misses. In that pass the fill stage first stopped with DPL-0050 (no fillers
 found for SLVTN), since repair had placed SLVT cells and the list held LVT
 fillers only; with both thresholds listed (flow 2a4b4f1) it placed 134,288
-filler and decap cells. The final stage, GDS, views and the whole sign-off
-run were running when this record was written and are not recorded here.
+filler and decap cells. The final stage then wrote the database, netlist,
+SPEF and SDC, the platform's merge wrote a 141 MB GDS (the SRAM cells empty,
+as GDS_ALLOW_EMPTY lists them), and the views stage wrote the abstract LEF
+and Liberty at SS and FF, one session a corner (``make views
+ECO_ROUNDS=0``, flow 2a4b4f1). The final stage's own report reads
+``worst slack max 85.79`` and ``worst slack min -78.54``: it extracts with
+the parasitics in one corner only, the fault fixed in the ECO stage, so
+those figures are not the block's. ``runs/full_01.png`` is the final
+layout. The whole sign-off run (``make signoff ECO_ROUNDS=0``) was running
+when this record was written and is not recorded here.
 
 7 Not checked
 =============

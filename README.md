@@ -17,9 +17,9 @@ mutants, and is frozen at commit 0da915a (doc/spec.rst, section 12). The
 first full pass (full_01, runs/full_01.rst) runs from the floorplan through
 the clock tree, global routing without overflow and detailed routing to no
 violation. Extracted, the routed block misses setup by 13.3 ps and hold by
-16.8 ps before the ECO's repair. No run has yet produced the ECO result,
-GDS, hand-off views or a whole sign-off report: those stages are scripted
-in the Makefile and open.
+16.8 ps; the ECO round did not complete, and the unrepaired routed block
+went on to fill, GDS, LEF and Liberty at SS and FF (`make views
+ECO_ROUNDS=0`, flow 2a4b4f1). No whole sign-off report exists yet.
 
 ## Targets and results
 
