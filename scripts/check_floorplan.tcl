@@ -335,6 +335,29 @@ proc group_of {inst} {
   return -1
 }
 
+# Whether a net leads, through buffers and inverters only, to a scan input,
+# a lockup latch's data input or the chain's scan output.
+proc reaches_scan_load {net chain depth} {
+  if {$net eq "NULL" || $depth > 16} {
+    return 0
+  }
+  if {[lsearch -exact [lmap bterm [$net getBTerms] {$bterm getName}] "scan_out\[$chain\]"] >= 0} {
+    return 1
+  }
+  foreach iterm [$net getITerms] {
+    set pin  [[$iterm getMTerm] getName]
+    set kind [[[$iterm getInst] getMaster] getName]
+    if {($pin eq "SI" && [string match SDF* $kind]) || ($pin eq "D" && [string match DLL* $kind])} {
+      return 1
+    }
+    if {$pin eq "A" && [regexp {^(BUF|INV|HB)} $kind] &&
+        [reaches_scan_load [[[$iterm getInst] findITerm Y] getNet] $chain [expr {$depth + 1}]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set stitched 0
 foreach inst $scan_flops {
   if {[[$inst findITerm SI] getNet] ne "NULL"} {
@@ -382,7 +405,10 @@ if {$stitched == 0} {
             set next $iterm
             break
           }
-          if {$next eq "NULL"} {
+          # Repair also buffers the functional loads of a flop's output:
+          # only a buffer that leads to a scan input, a latch or the
+          # chain's scan output continues the chain.
+          if {$next eq "NULL" && [reaches_scan_load $output $chain 0]} {
             set next $iterm
           }
         }

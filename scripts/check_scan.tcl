@@ -78,6 +78,34 @@ proc check_scan_loads {net} {
   return $loads
 }
 
+# A scan enable pin is on test_se when its net is test_se or is driven by a
+# buffer whose input is, as repair buffers the enable's 14,000 loads.
+proc check_on_test_se {net} {
+  if {$net == "NULL"} {
+    return 0
+  }
+  if {$net == $::test_se} {
+    return 1
+  }
+  set name [$net getName]
+  if {[info exists ::check_se_net($name)]} {
+    return $::check_se_net($name)
+  }
+  set result 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master] || [string match HB* $master]} {
+      set result [check_on_test_se [[$inst findITerm A] getNet]]
+    }
+  }
+  set ::check_se_net($name) $result
+  return $result
+}
+
 # ---------------------------------------------------------------- anchors
 for {set group 0} {$group < $group_count} {incr group} {
   set root [$block findInst u_test_clocks.u_group_mux${group}.u_select]
@@ -118,7 +146,7 @@ foreach inst [$block getInsts] {
       check_fail "$name is scanned but must stay plain"
     }
     set scan_flops($name) 0
-    if {[[$inst findITerm SE] getNet] != $test_se} {
+    if {![check_on_test_se [[$inst findITerm SE] getNet]]} {
       check_fail "SE of $name is not on test_se"
     }
     set group [check_clock_group [[$inst findITerm CLK] getNet]]
