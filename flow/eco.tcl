@@ -8,19 +8,24 @@ open_stage 5_2_route
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE) {slow fast}
 source [file join [file dirname [info script]] keep_test_clocks.tcl]
-define_process_corner -ext_model_index 0 X
-
-# One extraction, loaded into each timing corner by name: parasitics left
-# to the session's default reach one corner only.
-proc extract_both_corners {} {
+# Parasitics come from a session of its own (flow/extract.tcl) on the saved
+# database and are loaded into each timing corner by name: extract_parasitics
+# in this session would drop the detailed router's patches from the
+# database that this stage saves, and parasitics left to the session's
+# default reach one corner only.
+set ::extract_script [file join [file dirname [info script]] extract.tcl]
+proc extract_both_corners {stage} {
   global flow_dir
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  write_spef $flow_dir/5_3_eco_extracted.spef
+  set spef $flow_dir/5_3_eco_extracted.spef
+  set ::env(EXTRACT_STAGE) $stage
+  set ::env(EXTRACT_SPEF)  $spef
+  exec openroad -no_init -no_splash -exit -threads $::env(NUM_CORES) \
+    $::extract_script >@ stdout 2>@ stderr
   foreach corner {slow fast} {
-    read_spef -corner $corner $flow_dir/5_3_eco_extracted.spef
+    read_spef -corner $corner $spef
   }
 }
-extract_both_corners
+extract_both_corners 5_2_route
 
 set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
 set hold  [expr {[sta::worst_slack_cmd min] * 1e12}]
@@ -129,6 +134,7 @@ proc clock_gate_enable::run {step max_buffers {margin 0.0}} {
 }
 
 # ---------------------------------------------------------------- round
+set saved 0
 # Only cells that repair adds or resizes may move. Their nets, and every net
 # whose pins changed, lose their wires and are routed again.
 if {$::env(ECO_ROUNDS) == 0} {
@@ -196,9 +202,13 @@ if {$::env(ECO_ROUNDS) == 0} {
     -or_seed 42 \
     -verbose 1
 
-  extract_both_corners
+  save_stage 5_3_eco
+  set saved 1
+  extract_both_corners 5_3_eco
   utl::info FLW 22 [format "after ECO: setup %.1f ps, hold %.1f ps" \
     [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
 }
 
-save_stage 5_3_eco
+if {!$saved} {
+  save_stage 5_3_eco
+}

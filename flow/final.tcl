@@ -25,10 +25,17 @@ foreach lib [[ord::get_db] getLibs] {
 }
 write_verilog -remove_cells $physical $flow_dir/6_final.v
 
-# ASAP7 has one set of extraction rules, which serves every corner.
+# ASAP7 has one set of extraction rules, which serves every corner. The
+# database and DEF are written above, before extract_parasitics drops the
+# detailed router's patches. The SPEF is read back into each timing corner
+# by name for the report below; left to the session's default, parasitics
+# reach one corner only.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $flow_dir/6_final.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $flow_dir/6_final.spef
+}
 write_sdc -no_timestamp $flow_dir/6_final.sdc
 
 # ---------------------------------------------------------------- report

@@ -51,3 +51,32 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains, lockup latches and scan flops are added by the flow after synthesis"
+
+# The three DLLx1 lockup latches that scan stitching puts at the crossings
+# from stagger group g to g + 1 (specification, section 7).
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "scan lockup latches on the earlier group's clock at each group crossing of a chain"
+
+# ---------------------------------------------------------------- crossings
+# Resets (specification, section 6; interface, sections 8.1 to 8.3). In test
+# mode the core reset synchroniser is bypassed and the tester drives the
+# unit reset registers from core_rst_n directly, as a static input.
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n"]
+modes  = ["shift", "capture"]
+reason = "test mode bypasses the core reset synchroniser; the tester holds core_rst_n static around each capture"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+to     = ["u_core_reset_sync.stage1_q"]
+reason = "two-flop reset synchroniser on core_clk for assertion and release"
+
+[[crossing]]
+scheme = "reset"
+from   = ["test_rst_n"]
+to     = ["u_test_clocks.u_reset_sync.stage1_q"]
+reason = "two-flop reset synchroniser on test_clk for assertion and release"
