@@ -172,11 +172,41 @@ and Liberty at SS and FF, one session a corner (``make views
 ECO_ROUNDS=0``, flow 2a4b4f1). The final stage's own report reads
 ``worst slack max 85.79`` and ``worst slack min -78.54``: it extracts with
 the parasitics in one corner only, the fault fixed in the ECO stage, so
-those figures are not the block's. ``runs/full_01.png`` is the final
-layout. The whole sign-off run (``make signoff ECO_ROUNDS=0``) was running
-when this record was written and is not recorded here.
+those figures were not the block's; with the SPEF read into both corners
+(flow 82ea41d) the same stage reads ``worst slack max -13.26`` and
+``worst slack min -16.83``. ``runs/full_01.png`` is the final layout.
 
-7 Not checked
+7 Whole sign-off run A: patches lost
+====================================
+
+``make signoff ECO_ROUNDS=0`` at flow 1adb1cc (the unrepaired routed
+block's views of section 6) ran the whole sign-off command, every mode at
+SS, TT and FF, in 42 minutes, beside the project's own checks. Verdict:
+
+::
+
+  SIGNOFF FAIL ime_array (not signed off): 19 passed; failed: structure,
+  crossings, routing, ir, drc, lvs, slack, clocks, electrical
+
+Three of those classes came from the flow, not the layout: the routing
+check noted ``no wire has a patch: extract_parasitics drops them``, and
+found 12,000 corner-spacing and end-of-line markers (M2 to M6) where the
+detailed router had finished with none, the GDS lacked 14 wires of the
+database, and the deck found 27,000 markers (24,890 of them V1 enclosure
+by M2, 2,228 M3 corner spacing). The ECO stage had extracted in the
+session that saved 5_3_eco, and the routed database 5_2_route holds
+191,860 patch records that 5_3_eco no longer had (counted with the
+database's wire decoder). Since flow 82ea41d the ECO stage extracts in a
+session of its own (flow/extract.tcl) and the saved database keeps its
+patches. Structure (three lockup latches) and crossings (the two reset
+synchronisers and the test-mode reset bypass) failed for want of
+configuration entries, added in 82ea41d. The project's scan and
+floorplan checks failed on the final netlist because repair had buffered
+the scan enable and a flop's functional loads (fixed in c875ce1, both
+seen to fail on the bad database of scripts/fault_scan.tcl). Run B
+(section 8) is the record.
+
+9 Not checked
 =============
 
 The ECO round's incremental routing has not completed, so no repaired
