@@ -206,9 +206,97 @@ the scan enable and a flop's functional loads (fixed in c875ce1, both
 seen to fail on the bad database of scripts/fault_scan.tcl). Run B
 (section 8) is the record.
 
+8 Whole sign-off run B
+======================
+
+``make signoff ECO_ROUNDS=0`` at flow 82ea41d rebuilt 5_3_eco (unrepaired,
+its patches kept), fill, the final views and GDS from the same routed
+database, and ran the whole sign-off command (31 minutes, eight jobs) and
+the project's checks. Verdict:
+
+::
+
+  SIGNOFF FAIL ime_array (not signed off): 24 passed; failed: ir, slack,
+  clocks, electrical; not applicable: frozen, antenna, rebuilt, levels,
+  faults, record
+
+Routing (no marker, no open or short), DRC (the deck's 258 rules), LVS
+(the GDS's metal and vias traced to the cells' pins), structure,
+crossings, placement, grid, macros, power (53.39 mW on the workload at
+SS), equivalence, gate simulation, bench, coverage and mutants pass. The
+tool's own lines for each class of violation:
+
+::
+
+  setup  fail setup/func/SS: -0.013255 ns (at least 0), u_nondir.above_select[4]$_DFF_P_/QN
+         to u_nondir.triple_above[41]$_DFF_P_/D; 3 of 28866 endpoints miss, by 0.01616 ns in all
+  hold   fail hold/func/FF: -0.015108 ns (at least 0), u_cost.select_result[26]$_SDFF_PN0_/QN
+         to u_cost.wait_cand[6]$_DFF_P_/D; 277 of 28863 endpoints miss, by 1.342 ns in all
+         fail hold/capture/SS: -0.060103 ns (at least 0), scan_in[11] to
+         g_lane[1].u_lane.u_satd.s1_row[32]$_DFF_P_/SI; 87 of 28875 endpoints miss, by 1.133 ns in all
+         fail hold/capture/FF: -0.038527 ns (at least 0), in_data[54] to
+         u_input.pin_word_q[54]$_DFF_P_/D; 695 of 28875 endpoints miss, by 4.325 ns in all
+  slew   fail slew/func/SS: 35 pins over; worst u_test_clocks.u_group_mux0.u_select/B2
+         0.7511 ns (at most 0.32)
+         fail slew/func/TT (clocks): 217.39 ps (at most 60),
+         u_sequencer.g_context[0].candidates_q[21]$_DFF_P_/CLK; 293 of 14118 pins over
+  cap    pass capacitance/func/SS: 0 pins over; worst _083863_/Y 41.93 fF (at most 46.08)
+  skew   fail port_skew/func/SS/core_clk: 0.049609 ns (at most 0.04715),
+         u_input.pin_valid_q$_DFF_P_/CLK at 0.6168, mean 0.5672; 1 of 185 port registers over
+  DRC    PASS drc 3 of 3 items passed; PASS routing 6 of 6 items passed
+  antenna N/A antenna: the kit has no antenna rules
+  IR     pass drop/VDD: 2.0749 % (at most 2.4), 13.1 mV at u_cost.u_rate0.u_macro
+         fail drop/VSS: 2.4608 % (at most 2.4), 15.5 mV at delaybuf_26_core_clk (290.736, 92.88)
+
+Hold misses at every mode and corner: all nine corners of the three modes
+fail, from -5.4 ps (func, SS) to -60.1 ps (capture, SS). Diagnosis:
+
+- Setup and hold are those of the unrepaired routed block (section 6):
+  the ECO round that was to repair them on extracted parasitics did not
+  run. In the capture mode the input ports and scan inputs were repaired
+  at 4_4 on placement parasitics (+5.0 ps at FF) and miss after routing.
+- The 0.75 ns slew is on the static ``test_mode`` net: one BUFx2 port
+  buffer drives twelve loads across the die, among them the four group
+  clock mux selects. Repair did not buffer it; why has not been traced.
+- The 217 ps clock slew at TT: the tree's leaf net under the sequencer's
+  context gate 0 (leaf buffer at x = 174.9 um) drives a long-wire repair
+  buffer (``wire12111``, BUFx16f at x = 149.6 um) that feeds eight
+  registers near x = 44 um. The gate's registers are spread over 130 um
+  and repair after the tree buffered the clock net as a signal net.
+- The VSS drop of 2.46% is at a clock delay buffer at (290.7, 92.9) um,
+  near the north edge just east of the SRAM row; its cause has not been
+  analysed.
+
+The project's own checks on the final database and netlist
+(build/signoff/checks/summary.txt):
+
+================ ======= =====================================================
+Check            Result  Figure
+================ ======= =====================================================
+scan_shift       pass    16 chains, 42,459 bits flushed, 14,101 flops loaded
+                         and unloaded, 0 errors; capture 5,403 clocked, 192
+                         unknown; 2 test_se switches, 0 clock errors
+scan_rules       pass    16 chains of 881 to 882 flops, 3 lockup latches
+floorplan        pass    every rule
+reset_xcheck     pass    no unknown after reset
+shift_ir         pass    VDD 0.619%, VSS 0.724% (2.4% limit)
+cells            FAIL    SLVT 6.08% (pass, at most 35%); utilization 56.26%
+                         against 48%
+clock_skew       FAIL    146.6 ps over 14,114 registers against 80 ps
+                         (earliest 534.3 ps at source bank 1's SRAM clock,
+                         latest 680.8 ps in lane 1's SATD)
+================ ======= =====================================================
+
+Figures of the run (runs/signoff.csv): 91,432 synthesized cells, 109,254
+placed, cell area 15,402 um2, core 36,336 um2, 810,762 um of wire, power
+53.39 mW, setup -13.3 ps, hold -60.1 ps.
+
 9 Not checked
 =============
 
-The ECO round's incremental routing has not completed, so no repaired
-routed database exists. Hold at SS in the test modes, antennas, DRC, LVS, IR and
-the scan shift simulation on a final netlist have not run.
+The ECO round on the routed database has not completed, so no repaired
+routed database exists: its incremental detailed route of section 6 ran
+with the in-session extraction that dropped the router's patches, and has
+not been run again since that fault was fixed. The scan shift simulation
+runs without cell delays. The SRAMs have typical timing views only, so
+paths through them are estimates (a note of the sign-off run).

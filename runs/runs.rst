@@ -23,13 +23,16 @@ full_01    d37cd0a   placement  +20.4      0          n/a     n/a        n/a    
 full_01    d37cd0a   clock tree +10.3      0          +2.9    n/a        n/a       20,134 um2
 full_01    d37cd0a   global rt. +5.0       0          +2.0    0          n/a       20,442 um2
 full_01    7fbdf2c   routed     -13.3      n/a        -16.8   0          0         20,442 um2
+full_01    82ea41d   sign-off   -13.3      -16.2      -60.1   0          0         20,442 um2
 ========== ========= ========== ========== ========== ======= ========== ========= ==============
 
 Records: synth_01 (``synth_01.rst``), place_01 (``place_01.rst``), cts_01
 (``cts_01.rst``, which covers place_02 too), route_01 (``route_01.rst``)
 and full_01 (``full_01.rst``, the first full pass, whose clock tree row
 is after the functional repair at SS and FF, and whose routed row is
-read from extracted parasitics in both corners before the ECO repair). Every run from place_01 on is from the RTL of 0da915a;
+read from extracted parasitics in both corners before the ECO repair;
+its sign-off row is the whole sign-off run B, hold over every mode and
+corner, TNS in the functional mode at SS). Every run from place_01 on is from the RTL of 0da915a;
 the commit column gives the flow scripts. place_01 used those of 2b4c110.
 Cell area is the placed design area that the flow reports, macros
 included.
