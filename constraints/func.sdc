@@ -20,6 +20,15 @@ set_clock_uncertainty -hold  8.0  [get_clocks test_clk]
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
+set scan_inputs [get_pins -quiet */SI]
+if {[llength $scan_inputs]} {
+  # SE is a constant 0 on every scan flop here (test_mode low through the
+  # shift enable gate), but the timer keeps the cells' unconditional SI
+  # checks. They are false in this mode; the flow's constant check confirms
+  # SE at 0 on every scan flop.
+  set_false_path -to $scan_inputs
+}
+
 # ---------------------------------------------------------------- ports
 set port_clock core_clk
 source [file join [file dirname [info script]] interface.sdc]

@@ -3,9 +3,10 @@
 # ============================================================================
 # Takes a stitched database (FAULT_SOURCE), moves the first scan flop's
 # enable onto a net of its own and cuts the next scan input that a buffer
-# drives, then writes FAULT_DB. check_scan.tcl (SCAN_DB=FAULT_DB) and
-# check_floorplan.tcl (FLOW_DIR and STAGE naming FAULT_DB) must both fail on
-# it: one flop off test_se, and one chain broken behind a repair buffer.
+# drives, then writes FAULT_DB. check_scan.tcl (SCAN_DB=FAULT_DB),
+# check_floorplan.tcl and flow/ci_check.tcl in func (FLOW_DIR and STAGE
+# naming FAULT_DB) must all fail on it: one flop off test_se, so its enable
+# is no constant, and one chain broken behind a repair buffer.
 
 read_db $::env(FAULT_SOURCE)
 set block [ord::get_db_block]

@@ -6,8 +6,9 @@
 kind = "block"
 kit = "asap7"
 
-# About 50,000 placed instances; the bar is twice that, since synthesis
-# settings alone move the count by half.
+# Planned at about 50,000 placed instances; with two lanes the design
+# synthesizes to about 91,000 cells. The size check allows 1.5 times this
+# figure of logic cells, room for synthesis settings to move the count.
 cells = 100000
 
 [limits]
@@ -94,3 +95,12 @@ max = 1890
 figure = "bench_lanes"
 min = 2
 max = 4
+
+# Utilization 48%, for die cost. The final design of the first full pass of
+# the frozen RTL holds 20,443 um2 of cells, taps and macros. At 48% the core
+# is 42,590 um2 (about 412.8 x 103.2 um at 4:1) and the die, with its border,
+# about 43,700 um2: the die may be no larger.
+
+[[goal]]
+figure = "die_area_um2"
+max = 43700
