@@ -80,3 +80,28 @@ scheme = "reset"
 from   = ["test_rst_n"]
 to     = ["u_test_clocks.u_reset_sync.stage1_q"]
 reason = "two-flop reset synchroniser on test_clk for assertion and release"
+
+# ---------------------------------------------------------------- faults
+# Words sent in shift reach the macros when the wrappers no longer hold them
+# idle, and the capture run's blocks then score other contents.
+[[fault]]
+name  = "sram_hold_removed"
+patch = "tests/faults/sram_hold_removed.patch"
+fails = "bench:run/test=capture,case=masks"
+
+# The bench does not see a shift enable taken from the pin. The test clock
+# testbench does, as an enable change outside the dead period.
+[[fault]]
+name    = "scan_enable_from_pin"
+patch   = "tests/faults/scan_enable_from_pin.patch"
+command = "bash scripts/check_test_clocks.sh"
+says    = "TEST CLOCKS FAIL"
+
+# Stitching takes seconds on the global placement, and the scan rules then
+# find each group crossing without its latch.
+[[fault]]
+name    = "lockup_latch_dropped"
+patch   = "tests/faults/lockup_latch_dropped.patch"
+needs   = ["build/flow/3_1_global.odb"]
+command = "bash tests/faults/stitch_scan.sh"
+says    = "without a lockup latch"

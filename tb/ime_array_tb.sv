@@ -21,6 +21,14 @@ module ime_array_tb;
   localparam int BLOCK_RING    = 16;
   localparam int CAPTURE_FIRST = 5;
   localparam int CAPTURE_EVERY = 4;
+  localparam int HOLD_WORDS    = 512;
+  localparam int HOLD_RECORDS  = 8;
+  localparam int HOLD_SOURCE   = 18;
+  localparam int HOLD_ABOVE    = 2;
+  localparam int HOLD_LAMBDA   = 300;
+  localparam int HOLD_TAG      = 8'hd0;
+  localparam int HOLD_SETTLE   = 16;
+  localparam int HOLD_LIMIT    = 1000;
 
   localparam logic [3:0] ITEM_DATA       = 4'd0;
   localparam logic [3:0] ITEM_END        = 4'd1;
@@ -34,6 +42,14 @@ module ime_array_tb;
   localparam int DRIVE_RESET = 1;
   localparam int DRIVE_DRAIN = 2;
   localparam int DRIVE_DONE  = 3;
+
+  localparam int HOLD_RESET = 0;
+  localparam int HOLD_LOAD  = 1;
+  localparam int HOLD_ENTER = 2;
+  localparam int HOLD_SHIFT = 3;
+  localparam int HOLD_LEAVE = 4;
+  localparam int HOLD_CHECK = 5;
+  localparam int HOLD_DONE  = 6;
 
   localparam int READY_ALWAYS = 0;
   localparam int READY_RANDOM = 1;
@@ -152,6 +168,23 @@ module ime_array_tb;
   int           previous_last;
   int           interval_sum [2];
   int           interval_count [2];
+
+  // shift hold
+  logic [127:0] hold_words [HOLD_WORDS];
+  logic [63:0]  hold_records [HOLD_RECORDS];
+  int           hold_load_end;
+  int           hold_shift_end;
+  int           hold_check_end;
+  int           hold_state;
+  int           hold_cycles;
+  int           hold_index;
+  int           hold_taken;
+  int           shift_words;
+  int           hold_repeated;
+  logic         hold_word_pending;
+  logic         hold_take_pending;
+  logic [63:0]  hold_take_data;
+  logic [31:0]  hold_random;
 
   // --------------------------------------------------------------------------
   // Common tasks
@@ -477,6 +510,249 @@ module ime_array_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Shift hold
+  // --------------------------------------------------------------------------
+
+  // The capture run first fills every macro and scores two blocks, then
+  // sends other contents in shift, where the wrappers hold the macros idle.
+  // After a core reset the same blocks must give the same records.
+
+  task automatic hold_add(input logic [127:0] word);
+    hold_words[hold_check_end] = word;
+    hold_check_end++;
+  endtask
+
+  function automatic logic [127:0] hold_header(input logic [3:0] opcode, input int length);
+    logic [127:0] word;
+    word = '0;
+    word[127:124] = opcode;
+    word[123:116] = 8'(length);
+    return word;
+  endfunction
+
+  function automatic logic [127:0] hold_random_word();
+    logic [127:0] word;
+    for (int k = 0; k < 4; k++) begin
+      hold_random = step(hold_random);
+      word[32*k +: 32] = hold_random;
+    end
+    return word;
+  endfunction
+
+  // both rate tables, the above line and both source banks
+  task automatic hold_fill();
+    logic [127:0] word;
+
+    for (int rate_table = 0; rate_table < 2; rate_table++) begin
+      word = hold_header(OP_RATE, NUM_CAND);
+      word[107] = 1'(rate_table);
+      hold_add(word);
+      for (int entry = 0; entry < NUM_CAND; entry++) begin
+        hold_random = step(hold_random);
+        hold_add({96'h0, 4'h0, hold_random[27:16], 4'h0, hold_random[11:0]});
+      end
+    end
+
+    hold_add(hold_header(OP_ABOVE, HOLD_ABOVE));
+    for (int k = 0; k < HOLD_ABOVE; k++) begin
+      hold_add(hold_random_word());
+    end
+
+    for (int bank = 0; bank < 2; bank++) begin
+      word = hold_header(OP_SOURCE, HOLD_SOURCE);
+      word[107] = 1'(bank);
+      hold_add(word);
+      for (int k = 0; k < HOLD_SOURCE; k++) begin
+        hold_add(hold_random_word());
+      end
+    end
+  endtask
+
+  // one 8x8 block on each bank and rate table
+  task automatic hold_blocks();
+    logic [127:0] word;
+
+    for (int slot = 0; slot < 2; slot++) begin
+      word = hold_header(OP_CONFIG, 0);
+      word[115:100] = 16'(HOLD_LAMBDA);
+      word[99] = 1'(slot);
+      word[98] = 1'(slot);
+      word[65:0] = '1;
+      hold_add(word);
+
+      word = hold_header(OP_BLOCK, 1);
+      word[115:108] = 8'(HOLD_TAG + slot);
+      word[88] = 1'b1;
+      word[87] = 1'b1;
+      word[86:81] = 6'd16;
+      word[80:75] = 6'd16;
+      hold_random = step(hold_random);
+      word[72:65] = hold_random[7:0];
+      hold_add(word);
+      hold_add(hold_random_word());
+    end
+  endtask
+
+  task automatic hold_prepare();
+    int blocks;
+
+    hold_random = 32'h3c6ef372 ^ (32'(seed) * 32'h165667b1);
+    hold_check_end = 0;
+    hold_fill();
+    blocks = hold_check_end;
+    hold_blocks();
+    hold_load_end = hold_check_end;
+    hold_fill();
+    hold_shift_end = hold_check_end;
+    for (int k = blocks; k < hold_load_end; k++) begin
+      hold_add(hold_words[k]);
+    end
+
+    hold_state = HOLD_RESET;
+    hold_cycles = 0;
+    hold_index = 0;
+    hold_taken = 0;
+    shift_words = 0;
+    hold_repeated = 0;
+    hold_word_pending = 1'b0;
+    hold_take_pending = 1'b0;
+    hold_take_data = '0;
+  endtask
+
+  task automatic hold_record(input logic [63:0] record);
+    int rank;
+
+    rank = hold_taken % 4;
+    if (hold_taken >= HOLD_RECORDS || (hold_state != HOLD_LOAD && hold_state != HOLD_CHECK)) begin
+      fail($sformatf("shift hold: record %h beyond the %0d of its blocks", record, HOLD_RECORDS));
+    end else if (hold_state == HOLD_LOAD) begin
+      if (record[63:56] !== 8'(HOLD_TAG + hold_taken / 4) || record[48:47] !== 2'(rank)
+          || record[46] !== (rank == 3) || record[55:49] >= 7'(NUM_CAND)) begin
+        fail($sformatf("shift hold: record %0d is %h, not rank %0d of tag %h", hold_taken, record,
+                       rank, 8'(HOLD_TAG + hold_taken / 4)));
+      end
+      hold_records[hold_taken] = record;
+    end else if (record !== hold_records[hold_taken]) begin
+      fail($sformatf("shift hold: record %0d is %h after shift, %h before", hold_taken, record,
+                     hold_records[hold_taken]));
+    end else begin
+      hold_repeated++;
+    end
+    hold_taken++;
+  endtask
+
+  task automatic hold_next(input int state);
+    hold_state = state;
+    hold_cycles = 0;
+    hold_taken = 0;
+  endtask
+
+  task automatic hold_step();
+    int reset_at;
+
+    cycle++;
+    since_progress++;
+    hold_cycles++;
+
+    // transfers at the last edge
+    if (hold_word_pending) begin
+      since_progress = 0;
+      hold_index++;
+      if (hold_state == HOLD_SHIFT) begin
+        shift_words++;
+      end
+    end
+    if (hold_take_pending) begin
+      since_progress = 0;
+      hold_record(hold_take_data);
+    end
+
+    // sequence
+    case (hold_state)
+      HOLD_RESET: begin
+        since_progress = 0;
+        if (hold_cycles == RESET_EDGES) begin
+          core_rst_n = 1'b1;
+        end else if (hold_cycles == 2 * RESET_EDGES) begin
+          hold_next(HOLD_LOAD);
+        end
+      end
+      HOLD_LOAD: begin
+        if (hold_index == hold_load_end && hold_taken == HOLD_RECORDS) begin
+          hold_next(HOLD_ENTER);
+        end
+      end
+      HOLD_ENTER: begin
+        since_progress = 0;
+        if (hold_cycles == HOLD_SETTLE / 2) begin
+          scan_en = 1'b1;
+        end else if (hold_cycles == HOLD_SETTLE * 2) begin
+          hold_next(HOLD_SHIFT);
+        end
+      end
+      // Shift leaves in_ready and the output queue undefined, so words taken
+      // here are counted but not required, and records wait for the reset.
+      HOLD_SHIFT: begin
+        since_progress = 0;
+        if (hold_index == hold_shift_end || hold_cycles >= HOLD_LIMIT) begin
+          hold_index = hold_shift_end;
+          hold_next(HOLD_LEAVE);
+        end
+      end
+      HOLD_LEAVE: begin
+        since_progress = 0;
+        reset_at = HOLD_SETTLE * 2;
+        if (hold_cycles == HOLD_SETTLE) begin
+          scan_en = 1'b0;
+        end else if (hold_cycles == reset_at) begin
+          core_rst_n = 1'b0;
+        end else if (hold_cycles == reset_at + RESET_EDGES) begin
+          core_rst_n = 1'b1;
+        end else if (hold_cycles == reset_at + 2 * RESET_EDGES) begin
+          hold_next(HOLD_CHECK);
+        end
+      end
+      HOLD_CHECK: begin
+        if (hold_index == hold_check_end && hold_taken == HOLD_RECORDS) begin
+          $display("shift hold: %0d of %0d words taken in shift, %0d of %0d records repeated",
+                   shift_words, hold_shift_end - hold_load_end, hold_repeated, HOLD_RECORDS);
+          hold_state = HOLD_DONE;
+        end
+      end
+      default: ;
+    endcase
+
+    // drive
+    if (hold_state == HOLD_DONE) begin
+      core_rst_n = 1'b0;
+      drive_state = DRIVE_RESET;
+      show_junk();
+      hold_word_pending = 1'b0;
+      hold_take_pending = 1'b0;
+      return;
+    end
+    in_valid = (hold_state == HOLD_LOAD && hold_index < hold_load_end)
+               || (hold_state == HOLD_SHIFT && hold_index < hold_shift_end)
+               || (hold_state == HOLD_CHECK && hold_index < hold_check_end);
+    in_data = in_valid ? hold_words[hold_index] : junk_word();
+    out_ready = (hold_state == HOLD_LOAD || hold_state == HOLD_CHECK);
+
+    // transfers at the next edge
+    hold_word_pending = in_valid && (in_ready === 1'b1);
+    hold_take_pending = (out_valid === 1'b1) && out_ready;
+    hold_take_data = out_data;
+
+    if (since_progress >= WATCHDOG) begin
+      fail($sformatf("shift hold: no transfer for %0d cycles, at word %0d with %0d records", WATCHDOG,
+                     hold_index, hold_taken));
+      finish_run();
+    end
+    if (errors >= ERROR_LIMIT) begin
+      finish_run();
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
   // Start
   // --------------------------------------------------------------------------
 
@@ -572,6 +848,10 @@ module ime_array_tb;
     previous_last       = 0;
     interval_sum        = '{0, 0};
     interval_count      = '{0, 0};
+    hold_state          = HOLD_DONE;
+    if (capture) begin
+      hold_prepare();
+    end
 
     // Both resets start low, at their minimum length, from whatever state
     // the design powers up in.
@@ -644,7 +924,11 @@ module ime_array_tb;
 
       // capture cycle
       if (capture && test_edge >= CAPTURE_FIRST && (test_edge - CAPTURE_FIRST) % CAPTURE_EVERY == 0) begin
-        cycle_step();
+        if (hold_state != HOLD_DONE) begin
+          hold_step();
+        end else begin
+          cycle_step();
+        end
       end else if (capture && armed) begin
         check_steady();
       end
