@@ -132,7 +132,7 @@ reports: $(foreach mode,$(MODES),$(FLOW)/reports/3_place_$(mode).rpt)
 place: $(FLOW)/3_place.odb reports
 
 # ---------------------------------------------------------------- clock tree
-$(eval $(call stage,4_1_cts,$(FLOW)/3_place.odb $(SCAN_CONSTRAINTS),cts.tcl,))
+$(eval $(call stage,4_1_cts,$(FLOW)/3_place.odb $(SCAN_CONSTRAINTS) $(PROJECT_ROOT)/flow/clock_balance.tcl,cts.tcl,))
 $(eval $(call stage,4_2_repair,$(FLOW)/4_1_cts.odb $(SCAN_CONSTRAINTS),cts_repair.tcl,$(BACKEND_DONT_USE)))
 $(eval $(call stage,4_3_shift_hold,$(FLOW)/4_2_repair.odb $(SCAN_CONSTRAINTS) $(PROJECT_ROOT)/constraints/test_enable.sdc,shift_hold.tcl,$(BACKEND_DONT_USE)))
 $(eval $(call stage,4_4_capture_hold,$(FLOW)/4_3_shift_hold.odb $(SCAN_CONSTRAINTS) $(PROJECT_ROOT)/constraints/test_enable.sdc,capture_hold.tcl,$(BACKEND_DONT_USE)))

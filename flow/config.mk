@@ -43,7 +43,10 @@ export ABC_AREA         = 0
 SYNTH_DONT_USE          = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 # ---------------------------------------------------------------- floorplan
-CORE_UTILIZATION        = 48
+# The core is sized for the final design, which grows from the synthesized
+# cells by scan, the tree and repair: 382 rows at 4:1 give 42,550 um2 of
+# core and 43,670 um2 of die, within the 43,700 um2 die goal.
+CORE_UTILIZATION        = 40.96
 CORE_ASPECT             = 4
 ROW_HEIGHT              = 0.27
 

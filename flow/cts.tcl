@@ -37,6 +37,109 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 1 [format "%d test clock cells at (%.1f, %.1f) um" $index \
   [expr {double($centre_x) / $dbu}] [expr {double($centre_y) / $dbu}]]
+
+# ---------------------------------------------------------------- clock gates
+# A gate placed by timing alone can sit far from its registers, and one
+# gate drove registers 130 um apart. Each gate's registers are split into
+# clusters no wider than the span below, a clone of the gate drives every
+# cluster after the first, and each gate goes to its cluster's centre.
+set span        [expr {30 * $dbu}]
+set min_cluster 8
+
+proc cluster_sinks {sinks count} {
+  set axis [expr {[lindex [lsort -real -index 1 $sinks] end 1] - [lindex [lsort -real -index 1 $sinks] 0 1] >=
+                  [lindex [lsort -real -index 2 $sinks] end 2] - [lindex [lsort -real -index 2 $sinks] 0 2] ? 1 : 2}]
+  set sorted [lsort -real -index $axis $sinks]
+  set size [expr {double([llength $sorted]) / $count}]
+  set centres {}
+  for {set i 0} {$i < $count} {incr i} {
+    set part [lrange $sorted [expr {int($i * $size)}] [expr {int(($i + 1) * $size) - 1}]]
+    lappend centres [centre_of $part]
+  }
+  for {set round 0} {$round < 8} {incr round} {
+    set members [lrepeat $count {}]
+    foreach sink $sinks {
+      set best 0
+      set best_distance ""
+      for {set i 0} {$i < $count} {incr i} {
+        lassign [lindex $centres $i] cx cy
+        set distance [expr {abs([lindex $sink 1] - $cx) + abs([lindex $sink 2] - $cy)}]
+        if {$best_distance eq "" || $distance < $best_distance} {
+          set best $i
+          set best_distance $distance
+        }
+      }
+      lset members $best [concat [lindex $members $best] [list $sink]]
+    }
+    set members [lmap part $members {if {[llength $part]} {set part} continue}]
+    set count [llength $members]
+    set centres [lmap part $members {centre_of $part}]
+  }
+  return $members
+}
+
+proc centre_of {sinks} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach sink $sinks {
+    set sum_x [expr {$sum_x + [lindex $sink 1]}]
+    set sum_y [expr {$sum_y + [lindex $sink 2]}]
+  }
+  return [list [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]]
+}
+
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gates $inst
+  }
+}
+
+set clones 0
+foreach gate $gates {
+  set output [[$gate findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      set box [[$iterm getInst] getBBox]
+      lappend sinks [list $iterm [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+    }
+  }
+  if {![llength $sinks]} {
+    continue
+  }
+
+  set xs [lsort -real [lmap sink $sinks {lindex $sink 1}]]
+  set ys [lsort -real [lmap sink $sinks {lindex $sink 2}]]
+  set width [expr {max([lindex $xs end] - [lindex $xs 0], [lindex $ys end] - [lindex $ys 0])}]
+  set count [expr {min(int(ceil($width / $span)), max(1, [llength $sinks] / $min_cluster))}]
+  set parts [expr {$count > 1 ? [cluster_sinks $sinks $count] : [list $sinks]}]
+
+  set master [$gate getMaster]
+  set index 0
+  foreach part $parts {
+    set driver $gate
+    if {$index > 0} {
+      set driver [odb::dbInst_create $block $master "[$gate getName]_clone_$index"]
+      foreach pin {CLK ENA SE} {
+        [$driver findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set net [odb::dbNet_create $block "[$output getName]_clone_$index"]
+      $net setSigType CLOCK
+      [$driver findITerm GCLK] connect $net
+      foreach sink $part {
+        [lindex $sink 0] disconnect
+        [lindex $sink 0] connect $net
+      }
+      incr clones
+    }
+    lassign [centre_of $part] cx cy
+    $driver setLocation [expr {round($cx - [$master getWidth] / 2.0)}] [expr {round($cy - [$master getHeight] / 2.0)}]
+    $driver setPlacementStatus PLACED
+    incr index
+  }
+}
+utl::info FLW 2 "[llength $gates] clock gates at their registers' centres, $clones clones added"
 detailed_placement
 
 # ---------------------------------------------------------------- trees
@@ -55,14 +158,74 @@ set_wire_rc -clock -layer M5
 clock_tree_synthesis \
   -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-  -sink_clustering_enable \
-  -balance_levels \
-  -repair_clock_nets
+  -sink_clustering_enable
 
 set_dont_touch $muxes
+
+# ---------------------------------------------------------------- static test nets
+# test_mode and scan_en run from the west pins to the mux cluster, whose
+# cells the tree builder has just moved. Repeaters every 50 um, and one
+# buffer at the centre of the far loads, keep their slew within the limit.
+proc buffer_static_net {name} {
+  set block  [ord::get_db_block]
+  set dbu    [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+  set net    [$block findNet $name]
+
+  set driver ""
+  set far {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  lassign [$driver getLocation] dx dy
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm [$net getITerms] {
+    lassign [[$iterm getInst] getLocation] x y
+    if {[$iterm isInputSignal] && abs($x - $dx) + abs($y - $dy) > 40 * $dbu} {
+      lappend far $iterm
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+  }
+  if {![llength $far]} {
+    return 0
+  }
+  set fx [expr {$sum_x / [llength $far]}]
+  set fy [expr {$sum_y / [llength $far]}]
+  set steps [expr {int((abs($fx - $dx) + abs($fy - $dy)) / (50.0 * $dbu)) + 1}]
+
+  set link $net
+  for {set step 1} {$step <= $steps} {incr step} {
+    set buffer [odb::dbInst_create $block $master ${name}_repeater_$step]
+    set output [odb::dbNet_create $block ${name}_repeated_$step]
+    [$buffer findITerm A] connect $link
+    [$buffer findITerm Y] connect $output
+    set fraction [expr {double($step) / $steps}]
+    $buffer setLocation [expr {round($dx + $fraction * ($fx - $dx))}] [expr {round($dy + $fraction * ($fy - $dy))}]
+    $buffer setPlacementStatus PLACED
+    set link $output
+  }
+  # The mux selects and the enable gate are dont_touch, which odb enforces
+  # on reconnection too.
+  foreach iterm $far {
+    set inst [$iterm getInst]
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $link
+    $inst setDoNotTouch $kept
+  }
+  utl::info FLW 3 "$name: [llength $far] far loads behind $steps buffers"
+  return $steps
+}
+buffer_static_net test_mode_buffered
+buffer_static_net scan_en_buffered
+
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-report_clock_latency -clock core_clk
+source [file join [file dirname [info script]] clock_balance.tcl]
 detailed_placement
 check_placement -verbose
 report_design_area

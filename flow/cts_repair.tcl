@@ -16,8 +16,8 @@ source [file join [file dirname [info script]] keep_test_clocks.tcl]
 
 # ---------------------------------------------------------------- repair
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 10 -repair_tns 100
-repair_timing -hold -hold_margin 5 -max_buffer_percent 20
+repair_timing -setup -setup_margin 20 -repair_tns 100
+repair_timing -hold -hold_margin 20 -max_buffer_percent 20
 detailed_placement
 check_placement -verbose
 

@@ -218,16 +218,26 @@ for {set group 0} {$group < $group_count} {incr group} {
 }
 
 # ---------------------------------------------------------------- order
-# Group 0 starts nearest the scan inputs, and every later group nearest the
-# end of the group before it, to keep the crossings short.
-set pin [[$block findBTerm "scan_in\[0\]"] getBBox]
-set end_x [$pin xMin]
-set end_y [$pin yMin]
-set order {}
-for {set group 0} {$group < $group_count} {incr group} {
+# Inside a group the chain takes one clock gate's registers at a time, by
+# place, so that chain neighbours share a branch of the tree and their
+# scan hold needs no buffer. Ungated registers are cut into square tiles.
+# Group 0 starts nearest the scan inputs, every later group and every
+# later gate nearest the end of the one before it.
+set tile [expr {20 * [$block getDbUnitsPerMicron]}]
+
+proc scan_clock_gate {inst} {
+  foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      return [[$iterm getInst] getName]
+    }
+  }
+  return ""
+}
+
+proc scan_nearest {flops end_x end_y} {
   set best ""
   foreach variant {{0 0} {0 1} {1 0} {1 1}} {
-    set candidate [scan_serpentine $group_flops($group) {*}$variant]
+    set candidate [scan_serpentine $flops {*}$variant]
     lassign [lindex $candidate 0] inst x y
     set distance [expr {abs($x - $end_x) + abs($y - $end_y)}]
     if {[llength $best] == 0 || $distance < $best_distance} {
@@ -235,11 +245,47 @@ for {set group 0} {$group < $group_count} {incr group} {
       set best_distance $distance
     }
   }
-  foreach flop $best {
-    lappend order [list [lindex $flop 0] $group]
-  }
-  lassign [lindex $best end] inst end_x end_y
+  return $best
 }
+
+set pin [[$block findBTerm "scan_in\[0\]"] getBBox]
+set end_x [$pin xMin]
+set end_y [$pin yMin]
+set order {}
+set gate_count 0
+for {set group 0} {$group < $group_count} {incr group} {
+  set clusters [dict create]
+  foreach flop $group_flops($group) {
+    lassign $flop inst x y
+    set key [scan_clock_gate $inst]
+    if {$key eq ""} {
+      set key "tile [expr {$x / $tile}] [expr {$y / $tile}]"
+    }
+    dict lappend clusters $key $flop
+  }
+
+  set centres {}
+  dict for {key flops} $clusters {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach flop $flops {
+      set sum_x [expr {$sum_x + [lindex $flop 1]}]
+      set sum_y [expr {$sum_y + [lindex $flop 2]}]
+    }
+    set count [llength $flops]
+    lappend centres [list $key [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]]
+  }
+  incr gate_count [llength $centres]
+
+  foreach centre [scan_nearest $centres $end_x $end_y] {
+    set best [scan_nearest [dict get $clusters [lindex $centre 0]] $end_x $end_y]
+    foreach flop $best {
+      lappend order [list [lindex $flop 0] $group]
+    }
+    lassign [lindex $best end] inst end_x end_y
+  }
+}
+utl::info DFT 916 "$gate_count clock gates and tiles visited in order"
 
 # ---------------------------------------------------------------- chains
 set port_buffer ""

@@ -18,7 +18,7 @@ estimate_parasitics -placement
 
 source [file join [file dirname [info script]] keep_test_clocks.tcl]
 
-repair_timing -hold -hold_margin 5 -max_buffer_percent 10
+repair_timing -hold -hold_margin 20 -max_buffer_percent 10
 detailed_placement
 check_placement -verbose
 
