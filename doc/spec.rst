@@ -12,8 +12,9 @@ Mealybug-IMD intra mode estimation array
 ``ime_array`` scores every AV1 intra candidate of one 8x8 or 16x16 block of
 8-bit luma and returns the best four by cost. It is one flat block in ASAP7,
 clocked by ``core_clk`` at 943 ps (1.06 GHz) at SS, 0.63 V, 100 C, with about
-50,000 placed instances and eight SRAM macros. The transcoding ASIC that it
-serves has eight encoder cores with one array each.
+91,000 synthesized cells, about 100,000 placed instances and eight SRAM
+macros. The transcoding ASIC that it serves has eight encoder cores with one
+array each.
 
 A block is scored as 4x2 cells. Two directional lanes each predict one cell
 a cycle in any of the 56 directional candidates, a non-directional generator
@@ -39,9 +40,16 @@ Directional lanes (``DIR_LANES``)   2                  2 to 4 accepted, section 
 Cycles, 16x16, all 66 candidates    896                ceil(56 / 2) x 32 cells
 Cycles, 8x8, all 66 candidates      224                ceil(56 / 2) x 8 cells
 Lane-cycles per 16x16 block         1,792              at most 1,890 (1,800 with 5%)
-Placed instances                    about 50,000       taps, end caps and fill excluded
+Synthesized cells                   about 91,000       91,432 standard cells, section 3
+Placed instances                    about 100,000      taps, end caps and fill excluded
 SRAM macros                         8                  section 4
-Utilization                         48%                cells and macros over the core
+Core                                412.56 x 103.14 um 382 rows of 0.27 um, section 8
+Die                                 414.72 x 105.30 um 43,670 um2, at most 43,700 um2
+Utilization                         47% to 48%         final cells, taps and macros over
+                                                       the core
+``core_clk`` insertion delay        at most 450 ps     at SS, at any register
+``core_clk`` skew                   at most 80 ps      over all four groups, 60 ps at
+                                                       the tree
 SLVT share                          at most 35%        of cells
 =================================== ================== ======================================
 
@@ -67,6 +75,24 @@ Ranker                ``ime_rank``                 600       best four of each b
 Output                ``ime_output``               500       record queue, output register
 Test clocks           ``ime_test_clocks``          150       test clock controller, group clock muxes
 ===================== ============================ ========= =============================================
+
+The plan's first estimate was about 50,000 placed instances. Synthesis of
+the frozen RTL with two lanes gives 91,432 standard cells, so the corrected
+size is about 91,000 synthesized cells and about 100,000 placed instances
+once scan stitching, the clock tree and repair have added theirs. The
+function is the same as planned, and nothing was cut or added to reach
+either figure. The next table gives the synthesized netlist, with areas as
+the floorplan reads them from the cell outlines.
+
+========================= ========= ==============
+Cells                     Count     Area (um2)
+========================= ========= ==============
+Flops (``DFFHQNx1``)      14,115
+Clock gates (``ICGx1``)   147
+Other standard cells      77,170
+All standard cells        91,432    12,512.5
+SRAM macros               8         4,915.7
+========================= ========= ==============
 
 A block runs as passes of one cell a cycle through all its cells. In pass p,
 lane l runs the directional candidate p x 2 + l among the enabled ones, and
@@ -183,9 +209,10 @@ the function running, and a core reset alone leaves the controller running.
 Every flop of the function is scanned, flops behind clock gates included.
 The clock gates are ``ICGx1`` cells behind ``ime_clock_gate`` with their test
 enable on ``test_se``. The test clock controller and the synchronizer flops
-are not scanned. The scanned flops are ordered group by group and by place
-inside each group, and cut into sixteen chains of equal length (at most one
-flop apart). A chain visits groups only in rising order, and it crosses from
+are not scanned. The scanned flops are ordered group by group, inside each
+group by clock gate and then by place, and cut into sixteen chains of equal
+length (at most one flop apart). Chain neighbours then share a branch of the
+clock tree. A chain visits groups only in rising order, and it crosses from
 group g to group g + 1 through a ``DLLx1`` lockup latch on group g's clock.
 In steady shift that latch opens at group g's falling edge, 1.25 ns after
 group g + 1 has captured, so the capture is clean and 3.75 ns are left for
@@ -196,41 +223,122 @@ The shift and capture modes are timed with ``test_se`` at its steady value
 (1 in shift, 0 in capture). It switches only in the middle of the dead
 period, 3.75 ns after the last rising group clock edge and 2.5 ns before
 the next, and the test clock testbench and the scan shift simulation fail
-when it switches anywhere else.
+when it switches anywhere else. In the functional mode ``test_mode`` holds
+``test_se`` at 0 through its enable gate, so no scan input is selected
+there. The functional and capture constraints therefore set the scan inputs
+false, and the flow checks that the shift enable of every scan flop is that
+constant.
 
 Groups are contiguous spans of the strip, and no group holds more than 30%
-of the scanned flops. The map below follows the flop counts of the synthesis
-with two lanes (13,674 scanned flops).
+of the scanned flops. The map below gives the flop counts of the stitched
+netlist with two lanes (14,101 scanned flops, in chains of 881 or 882).
 
 ======= =================================================== ========== =======
 Group   Units                                               Flops      Share
 ======= =================================================== ========== =======
-0       non-directional generator, lane 0                   3,471      25.4%
-1       sequencer, source, edge                             3,338      24.4%
-2       input, cost, ranker, output, lane 1                 3,810      27.9%
-3       filter intra                                        3,055      22.3%
+0       non-directional generator, lane 0                   3,636      25.8%
+1       sequencer, source, edge                             3,545      25.1%
+2       input, cost, ranker, output, lane 1                 3,865      27.4%
+3       filter intra                                        3,055      21.7%
 ======= =================================================== ========== =======
 
 8 Floorplan
 ===========
 
-The core is a 4:1 rectangle sized from the first synthesis at 48%
-utilization, with a whole number of 0.27 um rows. The first estimate, 6,500
-um2 of cells and 4,916 um2 of macros, gives 23,780 um2, about 308 x 77 um.
+8.1 Outline
+-----------
+
+The core is a 4:1 rectangle of 382 rows of 0.27 um, sized for the final
+design. The first full pass sized its core at 48% of the synthesized cells
+and macros (36,336 um2), and scan, the clock tree and repair, with about
+15,000 hold buffers, took its final design to 56.3% of that core. The core
+is now sized so that the final design fills 47% to 48% of it, which at the
+floorplan is 40.96% of the synthesized area. The die adds a border of four
+rows (1.08 um) on every side and stays within the die goal of 43,700 um2.
+The table gives the outline.
+
+================================== ==========================================
+Item                               Figure
+================================== ==========================================
+Rows                               382 of 0.27 um
+Core                               412.56 x 103.14 um, 42,551 um2
+Die                                414.72 x 105.30 um, 43,670 um2
+Synthesized cells and macros       17,428.2 um2, 40.96% of the core
+Final cells, taps and macros       47% to 48% of the core
+Macro row                          60.48 to 102.48 um in y
+Band below the macro row           59.40 um high
+================================== ==========================================
+
+8.2 Macro row
+-------------
+
 The eight macros stand upright in one row at the centre of the north edge,
-lowered by whole rows (0.27 um on this floorplan) so that their pins lie on M4
-tracks:
-the above-line pair to the west, the four source macros in the middle and the
-two rate macros to the east, with pins facing the unit that uses them. The
-band below the macros, the core height less 46 um, holds the input,
-sequencer, source, edge, cost, ranker and output units. Lane 0 and the
-non-directional generator fill the strip to the west, and lane 1 and filter
-intra the strip to the east, so the edge bus and the
-source broadcast run east and west from the centre and no macro stands
-between the broadcast and a lane. Input pins lie on the north edge over the
-macro row, output pins on the south edge at the centre, and clock and test
-pins at the west end. Macros get a keep-out of 2 um, and 6 um on their pin
-side.
+the above-line pair to the west, the four source macros in the middle and
+the two rate macros to the east. The macros of each pair face each other
+with their pins across a 16 um channel, made of two 6 um pin-side
+keep-outs and a 4 um soft blockage that leaves room for the SRAM hold
+buffers. Every other side has a keep-out of 2 um. The table gives the row
+as placed.
+
+============================ ================== ============ ================== ========
+Instance                     Macro              Orientation  x (um)             Pins
+============================ ================== ============ ================== ========
+``u_edge.u_above0``          fakeram_256x64     MY           110.808 to 127.528 east
+``u_edge.u_above1``          fakeram_256x64     R0           143.528 to 160.248 west
+``u_source.u_bank0``         fakeram_256x64     MY           164.248 to 180.968 east
+``u_source.u_bank1``         fakeram_256x64     R0           196.968 to 213.688 west
+``u_source.u_bank2``         fakeram_256x64     MY           217.688 to 234.408 east
+``u_source.u_bank3``         fakeram_256x64     R0           250.408 to 267.128 west
+``u_cost.u_rate0``           fakeram7_256x32    MY           271.128 to 279.488 east
+``u_cost.u_rate1``           fakeram7_256x32    R0           295.488 to 303.848 west
+============================ ================== ============ ================== ========
+
+The row is lowered from the top of the core by whole rows until every SRAM
+signal pin lies on an M4 track, which puts its top 1.74 um below the core
+edge. The flow stops if any signal pin is still off the tracks, because
+such a pin can be reached only by a via from a track that happens to cross
+it, and the router then fails at some macro positions and not at others.
+
+The band below the macro row holds the input, sequencer, source, edge,
+cost, ranker and output units. Lane 0 and the non-directional generator
+fill the strip to the west, and lane 1 and filter intra the strip to the
+east, so the edge bus and the source broadcast run east and west from the
+centre and no macro stands between the broadcast and a lane.
+
+8.3 Pins
+--------
+
+Input pins lie on the north edge over the macro row and output pins on the
+south edge at the centre, both on M5. Clock, reset and test pins lie at the
+west end on M4, with the two clocks at the middle of the edge. The document
+"Mealybug-IMD ime_array integration", section 3, gives the position of
+every pin.
+
+8.4 Clock distribution
+----------------------
+
+``core_clk`` enters at its west pin and runs on a trunk to the four group
+clock muxes, which sit with the test clock controller at (207.4, 30.8) um,
+the centre of the band below the macro row. Each mux output is the root of
+one group's tree. Before the trees are built, each of the 147 clock gates
+is placed at the centre of its registers. A gate whose registers spread
+over more than 30 um is cloned by location, one clone for each further
+cluster of its registers, and the clones are logically the same gate. The
+subtrees of all gates are balanced against each other to 60 ps at clock
+tree synthesis, so that the move from estimated to extracted parasitics
+leaves the routed block within the 80 ps limit. Skew is measured on the
+extracted routed database before the ECO stage and again at sign-off.
+Clock nets route on M4 to M7.
+
+The insertion delay of ``core_clk`` is at most 450 ps at SS at any
+register. The port budgets count from the mean clock arrival at the port
+registers, so the chip must deliver the same arrival to the block's
+neighbours, and the timing models carry the block's clock latency for
+that purpose.
+
+The static test nets ``test_mode`` and ``scan_en`` are buffered as trees
+with repeaters, like any other net, because the slew limit applies to them
+too.
 
 9 Power grid and IR drop
 ========================
@@ -238,8 +346,27 @@ side.
 The supplies are VDD and VSS. M1 and M2 carry the cell rails, M5 to M7 the
 intermediate straps and M8 and M9 the top straps, fed from a bump array of 50
 um pitch with VDD and VSS alternating in a checkerboard. Two bump rows, 50 um
-apart, are centred on the block's height. Each bump feeds its rail's M9
-straps inside a 16 um square pad. Signals use M1 to M7 only.
+apart, are centred on the core's height, at 27.65 and 77.65 um, with nine
+bumps each from x = 7.36 um. Each bump feeds its rail's M9 straps inside a
+16 um square pad. Signals use M2 to M7 only. The table gives the grid as
+built. Widths, spacings and pitches are in um, and the spacing is the gap
+between the VDD and VSS straps of a pair.
+
+======= ============ ======== ========= ======== ==========================================
+Layer   Direction    Width    Spacing   Pitch    Use
+======= ============ ======== ========= ======== ==========================================
+M1, M2  horizontal   0.018    n/a       0.54     cell rails on every row
+M5      vertical     0.120    0.072     5.4      straps, joined to the SRAM M4 supply bars
+M6      horizontal   0.288    0.096     5.4      straps
+M7      vertical     0.544    0.256     10.8     straps
+M8      horizontal   1.600    2.000     10.0     top straps
+M9      vertical     1.600    2.000     10.0     top straps and the block's supply pins
+======= ============ ======== ========= ======== ==========================================
+
+The M9 straps are a VDD and VSS pair every 10 um, so that each 16 um pad on
+the 50 um grid covers straps of its own net. The M6 to M7 and M8 to M9 via
+arrays use a wider cut pitch than the tool's default, which breaks the
+kit's V6 and V8 spacing rules.
 
 The static drop must stay within 3% of the supply on each rail at 1.25 times
 the peak load. The drop is linear in the load, so the limit at the measured
@@ -289,6 +416,9 @@ reset_core        core resets in mid traffic
 reset_test        test resets in mid traffic, and both resets together
 filter            filter intra with few directional candidates
 masks             empty and small candidate masks
+capture, masks    the masks run behind a shift hold case: all eight SRAMs
+                  filled in capture mode, other words sent in shift, and
+                  after a core reset the same records required
 edges             neighbour availability, counts, tile ends, extreme samples
 random            a random mix with input gaps
 ================= ==========================================================
@@ -317,17 +447,30 @@ at 1                                read, when the register holds that read
                                     in either case. Equivalent.
 source ``filter_read_q`` reset      Only an extra macro read during reset,
 value                               before any write or block. Equivalent.
-SRAM hold ``~test_se`` stuck at 1   Visible only in shift mode, which the
-                                    RTL testbench does not run. No test
-                                    catches it, so it is a listed miss.
+SRAM hold ``~test_se`` stuck at 1   The mutant frees ``ce_in`` alone in
+                                    shift, while ``we_in`` stays held, so
+                                    the macros take reads without writes
+                                    and keep their contents. No port shows
+                                    it, so it is a listed miss. The whole
+                                    hold removed is caught by the capture
+                                    run's shift hold case.
 =================================== =========================================
 
 12 Status
 =========
 
-The RTL is frozen at commit 0da915a, the RTL of the first full pass
-(``runs/full_01.rst``). No report of that pass up to global routing
-called for an RTL change: the clock gate enable setup misses of route_01
-did not recur there (+5.0 ps at SS), and the ECO stage answers them in
-the flow, with a later clock at those gates, should they return. A later RTL change needs a
-reason from a report, a review or a failing test, named in its commit.
+The RTL is frozen at commit 0da915a, the RTL of the first full pass, whose
+run record is "Run full_01: first full pass". The RTL is unchanged since the
+freeze, and the design, ports and figures of sections 1 to 7 are those of
+that commit.
+
+No report of the first full pass, up to and including its whole sign-off
+run, called for an RTL change. Its failing sign-off items lie in the
+implementation, in the unrepaired routed block, the clock tree, an
+unbuffered static test net, the ``VSS`` drop and the outline, and the
+revised floorplan and flow of sections 8 and 9 take them up. The clock gate
+enable setup misses of route_01 did not recur there (+5.0 ps at SS at
+global routing), and the ECO stage answers them in the flow, with a later
+clock at those gates, should they return. A later RTL change needs a reason
+from a report, a review or a failing test, named in its commit, and is
+listed here with that reason.

@@ -134,9 +134,40 @@ proc clock_gate_enable::run {step max_buffers {margin 0.0}} {
 }
 
 # ---------------------------------------------------------------- round
+# Detailed wire length of every net, in um, from the router's own report.
+proc route_lengths {file} {
+  suppress_message GRT 240
+  report_wire_length -net * -detailed_route -file $file
+  unsuppress_message GRT 240
+  set lengths {}
+  set stream [open $file]
+  gets $stream
+  while {[gets $stream line] >= 0} {
+    set fields [regexp -all -inline {\S+} $line]
+    if {[llength $fields] == 4} {
+      dict set lengths [lindex $fields 1] [lindex $fields 2]
+    }
+  }
+  close $stream
+  return $lengths
+}
+
+proc routed_nets {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      incr count
+    }
+  }
+  return $count
+}
+
 set saved 0
 # Only cells that repair adds or resizes may move. Their nets, and every net
-# whose pins changed, lose their wires and are routed again.
+# whose pins changed, lose their wires and are routed again. Every other net
+# keeps its wires and the router's patches. The detailed router leaves routed
+# nets alone in its first three passes and reroutes them only around its
+# markers after that, but each pass still visits every gcell of the die.
 if {$::env(ECO_ROUNDS) == 0} {
   utl::info FLW 23 "ECO_ROUNDS is 0: the routed database goes on unrepaired"
 } elseif {$setup < 0 || $hold < 0} {
@@ -149,11 +180,16 @@ if {$::env(ECO_ROUNDS) == 0} {
   foreach net [$block getNets] {
     dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
   }
+  set lengths_before [route_lengths $flow_dir/reports/5_3_eco_wire_before.csv]
+  set routed_before  [routed_nets]
 
   global_route -start_incremental
   clock_gate_enable::run 20.0 4
   repair_timing -setup -setup_margin 5 -repair_tns 100
   repair_timing -hold -hold_margin 5 -max_buffer_percent 5
+  utl::info FLW 24 "after repair: [routed_nets] of $routed_before nets still routed"
+
+  # placement of new and resized cells
   foreach inst [$block getInsts] {
     if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
@@ -166,7 +202,11 @@ if {$::env(ECO_ROUNDS) == 0} {
     }
   }
 
-  set touched 0
+  # touched nets
+  # The incremental global route strips the wires of the nets that repair
+  # changes as it goes, so most of them are bare already.
+  set touched {}
+  set destroyed 0
   foreach net [$block getNets] {
     if {[$net isSpecial]} {
       continue
@@ -184,16 +224,32 @@ if {$::env(ECO_ROUNDS) == 0} {
         }
       }
     }
-    if {$changed && [$net getWire] != "NULL"} {
+    if {!$changed} {
+      continue
+    }
+    lappend touched $name
+    if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
-      incr touched
+      incr destroyed
     }
   }
-  utl::info FLW 21 "$touched nets rerouted"
+  set added 0
+  foreach name $touched {
+    if {![dict exists $pins $name]} {
+      incr added
+    }
+  }
+  utl::info FLW 21 "[llength $touched] nets touched ($added new), $destroyed of them still wired and stripped here"
+  set stream [open $flow_dir/reports/5_3_eco_touched.txt w]
+  puts $stream [join $touched \n]
+  close $stream
+
   # The detailed routes use more of some gcells than global routing allows
   # itself, so the incremental global route ends congested (GRT-0116) and
   # the detailed router resolves it.
   global_route -end_incremental -allow_congestion
+  set routed [routed_nets]
+  utl::info FLW 25 "before detailed routing: $routed nets keep their wires, [llength $touched] to route"
 
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
   set_routing_layers -clock  M4-$::env(MAX_ROUTING_LAYER)
@@ -201,6 +257,31 @@ if {$::env(ECO_ROUNDS) == 0} {
     -output_drc $flow_dir/reports/5_3_eco_drc.rpt \
     -or_seed 42 \
     -verbose 1
+
+  # wire length
+  set lengths_after [route_lengths $flow_dir/reports/5_3_eco_wire_after.csv]
+  set total_before 0.0
+  set total_after  0.0
+  dict for {name length} $lengths_before {
+    set total_before [expr {$total_before + $length}]
+  }
+  dict for {name length} $lengths_after {
+    set total_after [expr {$total_after + $length}]
+  }
+  set touched_before 0.0
+  set touched_after  0.0
+  foreach name $touched {
+    if {[dict exists $lengths_before $name]} {
+      set touched_before [expr {$touched_before + [dict get $lengths_before $name]}]
+    }
+    if {[dict exists $lengths_after $name]} {
+      set touched_after [expr {$touched_after + [dict get $lengths_after $name]}]
+    }
+  }
+  utl::info FLW 26 [format "wire length: %.1f um before, %.1f um after (%+.1f um)" \
+    $total_before $total_after [expr {$total_after - $total_before}]]
+  utl::info FLW 27 [format "wire length of the %d touched nets: %.1f um before, %.1f um after" \
+    [llength $touched] $touched_before $touched_after]
 
   save_stage 5_3_eco
   set saved 1
