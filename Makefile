@@ -36,6 +36,7 @@ STAGE_ENV := \
   MACRO_LEFS='$(ADDITIONAL_LEFS)' \
   LIB_FILES='$(foreach vt,LVT SLVT,$(addprefix $(LIB_DIR)/asap7sc7p5t_,$(subst %,$(vt),$(LIB_KINDS))))' \
   FAST_LIB_FILES='$(foreach vt,LVT SLVT,$(addprefix $(LIB_DIR)/asap7sc7p5t_,$(subst SS,FF,$(subst %,$(vt),$(LIB_KINDS)))))' \
+  TYPICAL_LIB_FILES='$(foreach vt,LVT SLVT,$(addprefix $(LIB_DIR)/asap7sc7p5t_,$(subst SS,TT,$(subst %,$(vt),$(LIB_KINDS)))))' \
   DRIVER_LIB='$(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz' \
   FAST_DRIVER_LIB='$(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_FF_nldm_220122.lib.gz' \
   MACRO_LIBS='$(ADDITIONAL_LIBS)' \
@@ -164,16 +165,72 @@ $(FLOW)/6_final.gds: $(FLOW)/6_final.odb
 	cp $(ORFS_RESULTS)/6_final.gds $@
 
 # ---------------------------------------------------------------- hand-off views
+# One session a corner for the timing models. The SS session also writes the
+# abstract and the netlist with physical cells.
+VIEW_CORNERS := slow typical fast
+
 $(FLOW)/views/ime_array_%.lib: $(FLOW)/6_final.odb $(PROJECT_ROOT)/flow/views.tcl
+	@mkdir -p $(LOGS)
 	@echo "openroad flow/views.tcl at $*"
 	@$(RUN_ENV) VIEW_CORNER=$* $(RUN_TCL) flow/views.tcl 2>&1 | tee $(LOGS)/views_$*.log
 
-$(FLOW)/views/ime_array.lef: $(FLOW)/views/ime_array_slow.lib
+$(FLOW)/views/ime_array.lef $(FLOW)/views/ime_array_physical.v: $(FLOW)/views/ime_array_slow.lib
 
-VIEWS := $(FLOW)/6_final.gds $(FLOW)/views/ime_array.lef $(FLOW)/views/ime_array_slow.lib \
-         $(FLOW)/views/ime_array_fast.lib $(FLOW)/6_final.v $(FLOW)/6_final.spef $(FLOW)/6_final.sdc
+# each mode's constraint files, in the order that sign-off reads them
+mode_sdc = $(addprefix $(PROJECT_ROOT)/,$(shell python3 -c 'import sys, tomllib; \
+             config = tomllib.load(open(sys.argv[1], "rb")); \
+             print(*[sdc for mode in config["mode"] if mode["name"] == sys.argv[2] for sdc in mode["sdc"]])' \
+             $(PROJECT_ROOT)/signoff/ime_array.toml $(1)))
+
+$(FLOW)/views/ime_array_%.sdc: $(FLOW)/6_final.odb $(PROJECT_ROOT)/flow/views.tcl $(PROJECT_ROOT)/signoff/ime_array.toml \
+                               $(SCAN_CONSTRAINTS) $(PROJECT_ROOT)/constraints/test_enable.sdc
+	@mkdir -p $(LOGS)
+	@echo "openroad flow/views.tcl in $*"
+	@$(RUN_ENV) VIEW_MODE=$* MODE_SDC_FILES='$(call mode_sdc,$*)' $(RUN_TCL) flow/views.tcl 2>&1 | tee $(LOGS)/views_$*.log
+
+VIEWS := $(FLOW)/6_final.gds $(FLOW)/views/ime_array.lef \
+         $(foreach corner,$(VIEW_CORNERS),$(FLOW)/views/ime_array_$(corner).lib) \
+         $(FLOW)/6_final.v $(FLOW)/views/ime_array_physical.v $(FLOW)/6_final.spef \
+         $(foreach mode,$(MODES),$(FLOW)/views/ime_array_$(mode).sdc)
 
 views: $(VIEWS)
+
+# The views, the scan chain order and a manifest in one folder, then the
+# set's own check, one session a corner. make check-handoff HANDOFF=folder
+# checks any copy of the set.
+HANDOFF       ?= $(abspath $(FLOW)/../handoff)
+RUN           ?= unnamed
+SIGNOFF_RUN   ?= $(PROJECT_ROOT)/build/signoff/$(DESIGN_NAME)
+CHECK_CORNERS ?= $(VIEW_CORNERS)
+
+.PHONY: handoff check-handoff
+handoff: $(VIEWS) $(FLOW)/scan_chains.txt
+	@$(RUN_ENV) HANDOFF_DIR='$(HANDOFF)' RUN='$(RUN)' scripts/handoff.sh
+	@$(MAKE) --no-print-directory check-handoff
+
+check-handoff:
+	@mkdir -p $(LOGS)
+	@status=0; \
+	for corner in $(CHECK_CORNERS); do \
+	  echo "openroad scripts/check_handoff.tcl at $$corner"; \
+	  $(RUN_ENV) HANDOFF_DIR='$(HANDOFF)' SIGNOFF_RUN='$(SIGNOFF_RUN)' CHECK_CORNER=$$corner \
+	    $(RUN_TCL) scripts/check_handoff.tcl 2>&1 | tee $(LOGS)/check_handoff_$$corner.log || status=1; \
+	done; \
+	exit $$status
+
+# ---------------------------------------------------------------- pictures
+# The final placement coloured by unit, and the clock tree's upper levels,
+# as small PNGs for the run record (make pictures PICTURE=runs/NAME).
+PICTURE    ?= $(FLOW)/reports/final
+PYTHON_EXE ?= python3
+
+.PHONY: pictures
+pictures: $(FLOW)/6_final.odb
+	@mkdir -p $(FLOW)/reports $(dir $(PICTURE))
+	@$(RUN_ENV) ODB=$(FLOW)/6_final.odb DUMP=$(FLOW)/reports/picture.txt \
+	  $(OPENROAD) -no_init -no_splash -exit scripts/picture_dump.tcl
+	$(PYTHON_EXE) scripts/picture.py $(FLOW)/reports/picture.txt $(PICTURE)_units.png units
+	$(PYTHON_EXE) scripts/picture.py $(FLOW)/reports/picture.txt $(PICTURE)_clock.png clock
 
 # ---------------------------------------------------------------- sign-off
 # The whole sign-off run and the project's own scripts on the final views.
