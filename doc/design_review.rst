@@ -15,77 +15,113 @@ boundaries and corners, the clock and power plans, and the design's own
 hazards. Every fault below was shown with a failing case and is fixed in the
 specification. A second reading of the plan gave cases R1 to R4.
 
+The revision of the plan after the first full pass was reviewed in the same
+way and gave DR10 to DR13. DR10 did not hold as stated but showed a missing
+bound, and DR11 was already handled in the design.
+
 2 Faults and fixes
 ==================
 
 The table gives each fault with its case, its severity, the fix and the test
-or run that covers it.
+or run that now covers it. A bench run is one of the test cases under
+``tests/cases``, run by the sign-off bench check in CI and in every sign-off
+run. Coverage that waits on the second full pass names full_02.
 
 ===== ======================================== ====== ========================================= ==========================================
 Id    Failing case                             Sev.   Fix                                       Covered by
 ===== ======================================== ====== ========================================= ==========================================
-DR1   Back-to-back 8x8 blocks with three       high   The edge unit sends each lane only the    Bench run ``small8`` (back-to-back 8x8
-      lanes. Reloading 66 samples per lane            samples its candidate reads, at most 34,  blocks with all candidates against the
-      took three beats of a 256-bit bus, nine         in one beat of a 288-bit bus. Each lane   model, ``FIGURE block8_cycles``).
-      beats in an eight-cycle pass, so lanes          holds two 36-sample window banks.
+DR1   Back-to-back 8x8 blocks with three       high   The edge unit sends each lane only the    Bench run ``small8``
+      lanes. Reloading 66 samples per lane            samples its candidate reads, at most 34,  (``tests/cases/small8``,
+      took three beats of a 256-bit bus, nine         in one beat of a 288-bit bus. Each lane   ``FIGURE block8_cycles``), in CI and in
+      beats in an eight-cycle pass, so lanes          holds two 36-sample window banks.         full_01 sign-off run B.
       started on half-loaded edges or stalled.
-DR2   ``out_ready`` registered at the pin. A   high   ``out_ready`` reaches the output          Bench runs ``backpressure`` with random
-      one-cycle ready popped a record that was        register's load and the queue pop         and stalled ``out_ready``, checking every
-      not taken, and a rising ready showed a          through one gate level. It is the one     record once and in order.
-      taken record twice.                             input that is not registered first.
-DR3   Group muxes switched on ``scan_en``      high   Group muxes select on ``test_mode``       Test clock check (group order, no pulse
-      while the divider ran. Runt pulses, or          only. Each group clock is a flop of the   under 2.5 ns, shift enable switching only
-      group 1 shifting before group 0, and a          controller. A changed ``scan_en`` takes   in a dead period), and the scan shift
-      stale bit at every group crossing.              effect at the wrap, after which every     simulation of the final netlist.
-                                                      group clock stays low for one period.
-DR4   BLOCK A, BLOCK B, CONFIG, RATE, BLOCK    high   Each accepted block copies lambda, mask,  Bench run ``config``.
-      C. The new lambda reached B, and RATE           rate table and source bank into its
-      wrote a table that A still read. ABOVE          slot. The edge unit reads the above line
-      and SOURCE raced the same way.                  at header acceptance. RATE and SOURCE
-                                                      wait while a busy slot uses their table
-                                                      or bank.
-DR5   ``core_rst_n`` falls just after an edge  high   ``in_ready`` and ``out_valid`` are        Bench runs ``reset_core`` and
-      with a transfer. ``in_ready`` still             forced low by the unit's own reset        ``reset_test``, with the reset timing
-      showed 1, so a word was taken while the         register, and the specification states    asserted in the bench.
-      input unit was being reset.                     the edge at which reset takes effect.
+DR2   ``out_ready`` registered at the pin. A   high   ``out_ready`` reaches the output          Bench run ``backpressure``
+      one-cycle ready popped a record that was        register's load and the queue pop through (``tests/cases/backpressure``) with random
+      not taken, and a rising ready showed a          one gate level. It is the one input that  and stalled ``out_ready``, in CI and in
+      taken record twice.                             is not registered first.                  full_01 sign-off run B.
+DR3   Group muxes switched on ``scan_en``      high   Group muxes select on ``test_mode`` only. Test clock check
+      while the divider ran. Runt pulses, or          Each group clock is a flop of the         ``scripts/check_test_clocks.sh`` in CI,
+      group 1 shifting before group 0, and a          controller. A changed ``scan_en`` takes   and the scan shift simulation
+      stale bit at every group crossing.              effect at the wrap, after which every     ``scripts/scan_shift_sim.sh`` of the final
+                                                      group clock stays low for one period.     netlist in full_01 sign-off run B.
+DR4   BLOCK A, BLOCK B, CONFIG, RATE, BLOCK C. high   Each accepted block copies lambda, mask,  Bench run ``config``
+      The new lambda reached B, and RATE wrote        rate table and source bank into its slot. (``tests/cases/config``), in CI and in
+      a table that A still read. ABOVE and            The edge unit reads the above line at     full_01 sign-off run B.
+      SOURCE raced the same way.                      header acceptance. RATE and SOURCE wait
+                                                      while a busy slot uses their table or
+                                                      bank.
+DR5   ``core_rst_n`` falls just after an edge  high   ``in_ready`` and ``out_valid`` are forced Bench runs ``reset_core`` and
+      with a transfer. ``in_ready`` still             low by the unit's own reset register, and ``reset_test`` with the reset timing
+      showed 1, so a word was taken while the         the specification states the edge at      asserted in the bench, in CI and in
+      input unit was being reset.                     which reset takes effect.                 full_01 sign-off run B.
 DR6   Filter intra issues mode 0 cell 0, mode  medium A mode tag travels with each cell, and    Bench run ``filter``, every filter-intra
-      1 cell 0 and so on. A SATD that paired          the SATD keeps five pending top halves    cost against the model.
-      consecutive cells joined the halves of          and five sums.
+      1 cell 0 and so on. A SATD that paired          the SATD keeps five pending top halves    cost against the model, in CI and in
+      consecutive cells joined the halves of          and five sums.                            full_01 sign-off run B.
       two modes.
-DR7   An empty candidate mask gave no record   medium A block with no enabled candidate gives   Bench run ``masks``.
-      and no last flag, so mode decision              one record, flagged last, with candidate
+DR7   An empty candidate mask gave no record   medium A block with no enabled candidate gives   Bench run ``masks``, in CI and in full_01
+      and no last flag, so mode decision              one record, flagged last, with candidate  sign-off run B.
       waited or took the next block's records.        127 and the largest cost.
-DR8   Random fill set the scanned SRAM enable  medium The SRAM wrappers hold ``ce_in`` and      Shift IR script on the final netlist,
-      drivers, so the macros ran in shift, and        ``we_in`` low in shift. The command's     and the command's power and IR checks.
-      the command's extra macro power counted         ``macro_mw`` is the difference to 4 mW.
-      7 mW for 4.
-DR9   The count left out scan inverters and    medium Flops map to ``DFFHQN``, placed           Run record of the first synthesis and
-      SRAM hold buffers and counted taps, and         instances exclude taps and fill, and the  placement, and the floorplan check in CI.
-      the outline gave 44.6% utilization.             outline follows from the first synthesis
-                                                      at 48% with whole rows.
-R1    Shift runs at 200 MHz and the tester     high   Shift enable of every scan flop, clock    Test clock check (the shift enable may
-      drops ``scan_en`` at 0.5 ns. Scan flops         gate and SRAM hold comes from the         change only in a dead period, and group
-      that follow the pin at once see SE low          controller register ``test_se``, which    clocks follow in order after it).
-      while groups 1 to 3 still shift, so the         changes only in the middle of the dead
-      pattern is lost before capture.                 period.
+DR8   Random fill set the scanned SRAM enable  medium The SRAM wrappers hold ``ce_in`` and      Shift IR script ``scripts/shift_ir.sh`` on
+      drivers, so the macros ran in shift, and        ``we_in`` low in shift. The command's     the final netlist, and the sign-off power
+      the command's extra macro power counted         ``macro_mw`` is the difference to 4 mW.   and IR checks, in full_01 sign-off run B
+      7 mW for 4.                                                                               and full_02.
+DR9   The count left out scan inverters and    medium Flops map to ``DFFHQN``, placed instances Run records synth_01 and place_01, the
+      SRAM hold buffers and counted taps, and         exclude taps and fill, and the outline    floorplan check
+      the outline gave 44.6% utilization.             follows whole rows. DR12 replaces the 48% ``scripts/check_floorplan.tcl`` in CI, and
+                                                      of the first synthesis.                   the utilization check
+                                                                                                ``scripts/check_cells.tcl`` in full_02.
+DR10  Outputs against the first pass's         medium The case does not hold, because the port  Insertion delay by group from
+      insertion delay of 534 to 681 ps.               budgets count from the mean clock arrival ``scripts/clock_skew.tcl`` on the routed
+      Counted from the ideal edge, an output          at the port registers. The real gap was   block, and ``out_*`` and ``in_ready``
+      launched about 600 ps late misses its           an unbounded insertion delay that the     slack at SS after the tree and at
+      377 ps budget by about 180 ps.                  chip must match at the neighbours. It is  sign-off, in full_02. The models' clock
+                                                      now at most 450 ps at SS at any register, latency is in "Mealybug-IMD ime_array
+                                                      and the timing models carry it.           integration", section 4.1.
+DR11  Shift to capture with the scan enable    high   Already handled in the design (case R1).  Test clock check
+      taken from the ``scan_en`` pin through          Every scan flop, clock gate and SRAM hold ``scripts/check_test_clocks.sh`` with the
+      one gate. Groups 2 and 3 take their last        takes its enable from the controller      enable planted on the pin, in CI, and the
+      shift edge with the enable already low,         register ``test_se``, which changes only  scan shift simulation across both
+      or every group pulses once more with it         in the dead period. The plan's text is    ``test_se`` changes in full_01 sign-off
+      low.                                            corrected.                                run B and full_02.
+DR12  Outline sized from the first pass's      medium The core is sized for the final design of The floorplan and the final utilization
+      growth from synthesis to the final              the revised flow, hold repair at global   from ``scripts/check_cells.tcl`` in the
+      design, of which hold buffers were about        routing included, to fill 47% to 48%. It  full_02 run record, and the die area
+      40%. The revised tree removes most of           is 382 rows, 42,551 um2, in a die of      against its goal in the full_02 sign-off
+      them, so the final design would fill            43,670 um2 within the 43,700 um2 goal.    run.
+      only about 45.5% of the core.
+DR13  Tree balanced to the 80 ps sign-off      medium The subtrees are balanced to 60 ps at     Skew from ``scripts/clock_skew.tcl`` after
+      limit on estimated parasitics. The first        clock tree synthesis, and skew is         the tree, on the extracted routed database
+      pass lost about 19 ps from global               measured on the extracted routed database before the ECO stage and at sign-off, in
+      routing to extraction, which would leave        before the ECO stage.                     the full_02 run record.
+      the routed block near 99 ps, and the ECO
+      stage cannot rebalance subtrees.
+R1    Shift runs at 200 MHz and the tester     high   Shift enable of every scan flop, clock    Test clock check
+      drops ``scan_en`` at 0.5 ns. Scan flops         gate and SRAM hold comes from the         ``scripts/check_test_clocks.sh`` in CI,
+      that follow the pin at once see SE low          controller register ``test_se``, which    with the enable from the pin and no dead
+      while groups 1 to 3 still shift, so the         changes only in the middle of the dead    period as planted faults, and the scan
+      pattern is lost before capture.                 period.                                   shift simulation in full_01 sign-off run
+                                                                                                B.
 R2    Few directional modes and all five       high   The next block starts only after the      Bench run ``filter`` (one to three
       filter-intra modes, three lanes. The            current block's last pass, filter intra   directional modes with all filter-intra
-      lanes finish and start the next block           included. The ranker counts each slot's   modes, 8x8 and 16x16).
-      while filter intra runs, so costs of two        results and closes slots in order.
+      lanes finish and start the next block           included. The ranker counts each slot's   modes, 8x8 and 16x16), in CI and in
+      while filter intra runs, so costs of two        results and closes slots in order.        full_01 sign-off run B.
       blocks mix in the ranker.
 R3    ``out_ready`` low for thousands of       high   A block starts only with four output      Bench run ``backpressure`` with stalled
-      cycles while blocks keep arriving. The          credits. Unused credits return at close   ``out_ready``.
-      record queue fills and results are              and one returns with every record taken.
+      cycles while blocks keep arriving. The          credits. Unused credits return at close   ``out_ready``, in CI and in full_01
+      record queue fills and results are              and one returns with every record taken.  sign-off run B.
       overwritten.
 R4    ``core_rst_n`` falls just before an      high   Both assertion and release pass through   Bench runs ``reset_core`` and
-      edge. The asynchronous clear of the             two plain synchronizer flops. Reset       ``reset_test`` (reset timing asserted),
-      synchronizer reached the unit reset             takes effect at the third edge, which     and the crossings check.
-      registers inside their setup window, so         the minimum reset length allows for.
-      units entered reset at different edges.
+      edge. The asynchronous clear of the             two plain synchronizer flops. Reset takes ``reset_test`` with the reset timing
+      synchronizer reached the unit reset             effect at the third edge, which the       asserted, in CI, the four-state reset
+      registers inside their setup window, so         minimum reset length allows for.          simulation ``scripts/reset_xcheck.sh``,
+      units entered reset at different edges.                                                   and the sign-off crossings check in
+                                                                                                full_01 sign-off run B.
 ===== ======================================== ====== ========================================= ==========================================
 
 Two budget figures were corrected without a failing case. An ``SDFH`` flop's
 clock-to-output at SS is about 90 ps, and a path between groups also loses
 the skew between them. The skew of four gated trees and the IR drop of the
-bump checkerboard could not be judged without a layout and stay risks until
-the first full pass.
+bump checkerboard could not be judged without a layout. The first full pass
+has since measured both. Its skew of 146.6 ps led to DR13 and the revised
+tree. Its ``VSS`` drop of 2.46% against 2.4% is open, and full_02 measures
+it again on the final outline.

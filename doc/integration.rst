@@ -6,66 +6,398 @@
 Mealybug-IMD ime_array integration
 =======================================
 
-1 Views
-=======
-
-``make views`` builds the hand-off views of ``ime_array`` from a clean
-checkout, and ``make signoff`` builds them and runs the whole sign-off. The
-table lists each view and where the build leaves it. None of them has been
-built yet, because detailed routing stops on SRAM pin access (run
-route_01).
-
-================== ============================================== ==============================
-View               Content                                        File
-================== ============================================== ==============================
-GDS                routed layout, standard cells merged            ``build/flow/6_final.gds``
-LEF                abstract, pins and obstructions up to M9        ``build/flow/views/ime_array.lef``
-Liberty, SS        timing model at SS, 0.63 V, 100 C               ``build/flow/views/ime_array_slow.lib``
-Liberty, FF        timing model at FF                              ``build/flow/views/ime_array_fast.lib``
-Netlist            final netlist without taps, fill and decap      ``build/flow/6_final.v``
-SPEF               parasitics of the routed block                  ``build/flow/6_final.spef``
-SDC                functional constraints as read by the flow      ``build/flow/6_final.sdc``
-================== ============================================== ==============================
-
-Each timing model is written in a session that holds only its own corner,
-because a session that holds several gives the fast model the slow
-clock-to-output. The models are written without the input driving cell,
-which a model would otherwise count into every input arc. The SRAM views of
-the platform are typical only, so every figure that passes through an SRAM
-is an estimate.
-
-The platform has no layout for the SRAMs, so their cells are empty in the
-GDS and are placed there by name. The chip assembly must supply the macro
-layouts, or the GDS cannot pass a full-chip DRC or LVS.
-
-2 Clocks
+1 Design
 ========
 
-``core_clk`` and ``test_clk`` enter at the west end. Both reach the four
-group clock muxes at the centre of the strip, below the SRAM row, and every
-register is clocked from one of the four group trees behind them. The
-insertion delay of ``core_clk`` therefore counts from the west pin to the
-centre and back out to each group, and is given by the timing models at
-each corner. Port budgets are set against the mean clock arrival at the
-registers, so the models' input and output arcs already contain the tree.
+``ime_array`` is one flat hard block in ASAP7, 414.72 x 105.30 um
+(43,670 um2), with eight SRAM macros in a row on its north edge. It runs
+``core_clk`` at 943 ps at SS, 0.63 V, 100 C, and takes ``test_clk`` at
+1.25 ns for scan test. The block's function, ports and packets are given
+in the documents "Mealybug-IMD intra mode estimation array" and
+"Mealybug-IMD ime_array interface". This document gives what the chip
+needs to place, connect, time, supply and test the block.
 
-3 Supplies
-==========
+Some figures depend on the implementation run that produced the views.
+Each of them is given in a table whose source column names the run. The
+figures marked full_01 come from the first full pass, which was built on
+an earlier and smaller outline (383.40 x 97.47 um), and they stand until a
+later sign-off run of the final outline replaces them.
 
-The supplies are ``VDD`` and ``VSS``. The block's supply pins are its M9
-straps, a ``VDD`` and ``VSS`` pair every 10 um, each strap 1.6 um wide. The
-bump array lands on them with a 50 um pitch, in two rows 50 um apart centred
-on the block's height, with ``VDD`` and ``VSS`` alternating. Signals use M2
-to M7, so the chip may route over the block on M8 and M9 only where it keeps
-clear of the straps.
+2 Views
+=======
 
-4 Test
+2.1 Building the set
+--------------------
+
+``make views`` builds every view from a clean checkout. ``make handoff``
+builds the views if needed, copies them with the scan chain order into
+one folder (``build/handoff`` unless ``HANDOFF`` names another), and writes
+``manifest.txt`` there. The manifest gives the design, the run name
+(``RUN``), the commit of the checkout (marked ``-dirty`` when the work tree
+differs from it) and the size and SHA-256 of every file. The target then
+checks the set against the final database and the sign-off run, one
+session a corner, and ``make check-handoff HANDOFF=folder`` repeats that
+check on any copy of the set.
+
+2.2 Contents
+------------
+
+The table lists the files of the hand-off set.
+
+============================= =========================================================
+File                          Content
+============================= =========================================================
+``ime_array.gds``             routed layout with standard cells, SRAM cells empty
+``ime_array.lef``             abstract, signal pins, supply straps and obstructions
+``ime_array_slow.lib``        timing model at SS, 0.63 V, 100 C
+``ime_array_typical.lib``     timing model at TT, 0.70 V, 25 C
+``ime_array_fast.lib``        timing model at FF, 0.77 V, 0 C
+``ime_array.v``               final netlist without taps, end caps, fill and decaps
+``ime_array_physical.v``      final netlist with every cell and the supply pins
+``ime_array.spef``            parasitics of the routed block
+``ime_array_func.sdc``        constraints of the functional mode
+``ime_array_shift.sdc``       constraints of the shift mode
+``ime_array_capture.sdc``     constraints of the capture mode
+``ime_array_scan_chains.txt`` order of every chain, one line a scan cell
+``manifest.txt``              run, commit, sizes and SHA-256 of the files above
+============================= =========================================================
+
+2.3 Reading the views
+---------------------
+
+The platform has no layout for its SRAMs. The GDS merge lists their cells
+with ``GDS_ALLOW_EMPTY``, so ``fakeram_256x64`` and ``fakeram7_256x32``
+appear in the GDS as empty cells, placed by name. The chip's own merge must
+replace them with the SRAM layouts, or the chip cannot pass a full DRC or
+LVS.
+
+The abstract offers the signal pins of section 3 and the ``VDD`` and
+``VSS`` straps on M8 and M9 as supply pins. Its obstructions cover every
+layer from M1 to M9 over the whole block.
+
+Each timing model is written in a session that holds only its own corner,
+because a session holding several gives the fast model the slow
+clock-to-output. The models are written in the functional mode from the
+routed block and its SPEF. They carry the block's clock latency as clock
+tree paths on ``core_clk`` and ``test_clk``, so a chip tree that reads
+them balances the neighbours against the block's registers. The input
+driving cell of the constraints is left out, since the model would count
+it into every input arc. The SRAM views of the platform are typical only,
+so every arc through an SRAM is an estimate.
+
+ASAP7 has one set of extraction rules, and the one SPEF serves every
+corner. Each mode's SDC holds the files that sign-off reads for that mode,
+in its order, written out as plain SDC from a session on the extracted
+block at SS. Its port budgets therefore name the register at the mean
+clock arrival that sign-off used.
+
+3 Outline and pins
+==================
+
+The die is 414.72 x 105.30 um with its origin at the lower left corner.
+The core inside it is 412.56 x 103.14 um, 382 rows of 0.27 um, with a
+margin of 1.08 um on every side. The macro row stands from 60.48 to
+102.48 um in y, and from 110.81 to 303.85 um in x.
+
+Every signal pin is a 24 nm wide, 240 nm deep rectangle on the die edge,
+on M5 on the north and south edges and on M4 on the west edge. The east
+edge has no pin. The table gives the pins by bus, with the position of the
+pin centre along its edge in um (x on the north and south edges, y on the
+west edge). Bits of a bus are evenly spaced on routing tracks, in the
+order shown.
+
+==================== ======= ====== =========================================== ===========
+Pins                 Edge    Layer  Position (um)                               Pitch (um)
+==================== ======= ====== =========================================== ===========
+``in_valid``         north   M5     111.564
+``in_data[127:0]``   north   M5     113.052 (bit 0) to 301.644 (bit 127)        1.44 to 1.49
+``in_ready``         north   M5     303.084
+``out_valid``        south   M5     174.876
+``out_data[63:0]``   south   M5     175.884 (bit 0) to 238.860 (bit 63)         0.96 to 1.01
+``out_ready``        south   M5     239.868
+``scan_out[15:0]``   west    M4     43.164 (bit 0) down to 2.460 (bit 15)       2.69 to 2.74
+``core_rst_n``       west    M4     45.852
+``core_clk``         west    M4     48.588
+``test_clk``         west    M4     51.276
+``test_rst_n``       west    M4     54.012
+``test_mode``        west    M4     56.700
+``scan_en``          west    M4     59.436
+``scan_in[15:0]``    west    M4     62.172 (bit 0) up to 102.876 (bit 15)       2.69 to 2.74
+==================== ======= ====== =========================================== ===========
+
+The input pins lie over the macro row and reach the input unit on M5 and
+M7, which pass over the macros. The output pins lie at the centre of the
+south edge, below the output unit. The constraints time every input with a
+``BUFx2_ASAP7_75t_R`` driver and every output into 3.0 fF, so the chip's
+drivers should be no weaker and its loads no larger.
+
+4 Clocks and resets
+===================
+
+4.1 Clocks
+----------
+
+``core_clk`` enters at the west pin and runs on a trunk to the four group
+clock muxes at (207.4, 30.8) um, the centre of the band below the macro
+row. Each mux output is the root of one group's tree, and every register
+of the block is clocked from one of the four trees. ``test_clk`` runs from
+its west pin to the test clock controller, which sits with the muxes.
+
+The port budgets count from the mean clock arrival at the port registers.
+An input may arrive up to 425 ps after that arrival, and each output is
+valid 377 ps before the next one. The chip must therefore clock the
+block's neighbours with an insertion delay that matches the block's, so
+that their registers see ``core_clk`` at the block's mean port register
+arrival. The block is built for an insertion
+delay of at most 450 ps at SS at any register. The exact figure of the
+delivered block comes from its sign-off run and is carried in the timing
+models.
+
+The next table gives the clock figures of the latest sign-off run.
+
+====================================== ======= ================================ ========================
+Figure                                 Corner  Value                            Source
+====================================== ======= ================================ ========================
+``core_clk`` arrival at registers      SS      534.3 to 680.8 ps, mean 607.9    full_01 sign-off run B
+``core_clk`` skew over four groups     SS      146.6 ps                         full_01 sign-off run B
+Mean arrival at port registers         SS      567.2 ps                         full_01 sign-off run B
+Mean arrival at port registers         TT      421.8 ps                         full_01 sign-off run B
+Mean arrival at port registers         FF      340.3 ps                         full_01 sign-off run B
+Model clock tree path, ``core_clk``    SS      455.3 ps min, 610.9 ps max       full_01 sign-off run B
+Model clock tree path, ``core_clk``    FF      273.7 ps min, 400.0 ps max       full_01 sign-off run B
+Model clock tree path, ``test_clk``    SS      117.9 ps min, 121.7 ps max       full_01 sign-off run B
+====================================== ======= ================================ ========================
+
+The full_01 tree predates the 450 ps bound, and its arrivals exceed it.
+The model figures are rising edges. The full_01 run wrote no TT model.
+
+The port slack of the same run, in the functional mode, is given below.
+Setup is at SS and hold at FF.
+
+============================== ============== ============== ========================
+Ports                          Setup (ps)     Hold (ps)      Source
+============================== ============== ============== ========================
+``in_data``                    +126.3         +4.2           full_01 sign-off run B
+``in_valid``                   +152.5         +36.4          full_01 sign-off run B
+``out_ready``                  +47.7          +33.7          full_01 sign-off run B
+``in_ready``                   +119.2         +159.2         full_01 sign-off run B
+``out_data``                   +233.0         +56.3          full_01 sign-off run B
+``out_valid``                  +234.7         +130.8         full_01 sign-off run B
+Whole block, every mode        -13.3          -60.1          full_01 sign-off run B
+============================== ============== ============== ========================
+
+The block's worst setup slack is in the functional mode at SS and its worst
+hold slack in the capture mode at SS. Both come from a routed block that
+went to sign-off without its ECO repair.
+
+4.2 Resets
+----------
+
+Both resets are low active and asynchronous. Each enters a two-flop
+synchronizer on its own clock, and the constraints bound each to one
+period of that clock with no hold check. The table gives their lengths and
+the edges at which they act.
+
+================= ========== ========= ====================================== ======================================
+Reset             Clock      Minimum   Takes effect                           After release
+================= ========== ========= ====================================== ======================================
+``core_rst_n``    core_clk   4 edges   at the third rising edge at which it   ``in_ready`` rises no earlier than the
+                                       is low, with ``in_ready`` and          fourth rising edge
+                                       ``out_valid`` low from the next cycle
+``test_rst_n``    test_clk   4 edges   at the third rising edge at which it   first group clock edge after edge 5,
+                                       is low, on the test clock controller   counting the first edge with
+                                       only                                   ``test_rst_n`` high as edge 0
+================= ========== ========= ====================================== ======================================
+
+A core reset keeps the SRAM contents and clears the packet state, the
+blocks in flight, the output queue and the configuration. Words taken at
+the first three edges of a core reset are discarded. In test mode the
+core reset synchronizer is bypassed, and ``core_rst_n`` drives the unit
+reset registers directly as a static input. A core reset alone leaves the
+test clock controller running, and a test reset alone has no effect in
+the functional mode.
+
+5 Test
 ======
 
-The tester drives ``test_mode`` high for the whole test and switches
-``scan_en`` between shift (1) and capture (0). ``scan_en`` must be steady for
-two ``test_clk`` periods around each change. ``test_rst_n`` resets the test
-clock controller, and ``core_rst_n`` reaches the unit reset registers
-directly in test mode. Each of the sixteen chains inverts where it passes a
-flop's ``QN`` output on, and ``build/flow/scan_chains.txt`` gives every
-chain's order, with the lockup latch at each group crossing.
+5.1 Modes
+---------
+
+Two pins select the mode, as the table gives. ``test_mode`` is static for
+a whole test. It switches the four group clock muxes to the controller's
+group clocks, bypasses the core reset synchronizer and enables the shift
+enable gate.
+
+========= ============= =========== ==============================================
+Mode      ``test_mode`` ``scan_en`` Clocks
+========= ============= =========== ==============================================
+func      0             0           ``core_clk`` to all four groups
+shift     1             1           four group clocks of 5 ns, staggered by 1.25 ns
+capture   1             0           one aligned group clock pulse every 5 ns
+========= ============= =========== ==============================================
+
+In the functional mode the shift enable of every scan flop is a constant 0,
+since ``test_mode`` is low at its gate. The functional constraints
+therefore set every scan input false, and the flow checks that each scan
+flop's enable is that constant. The capture constraints do the same with
+the shift enable held at 0.
+
+``test_mode`` and ``scan_en`` are buffered inside the block as trees with
+repeaters, so a ``BUFx2``-class driver at the pin is enough.
+
+5.2 Shift and capture
+---------------------
+
+The test clock controller divides ``test_clk`` by four with a Johnson
+counter. It synchronizes ``scan_en`` with two flops and applies a change
+only when the counter wraps. Every group clock then stays low for one
+5 ns period, the dead period. In the middle of that period the controller
+switches ``test_se``, the shift enable of every scan flop, clock gate and
+SRAM hold, and the new mode then starts, shift always with group 0. A group
+clock pulse that has started is never cut short.
+
+Counting the first rising edge of ``test_clk`` after a ``scan_en`` change
+as edge 1, ``test_se`` switches at edge 6, 7 or 8, and the first group clock
+pulse of the new mode rises two edges later, at edge 8, 9 or 10,
+depending on the counter's phase. A tester that holds each level of
+``scan_en`` for a whole multiple of four ``test_clk`` periods gets an
+exact number of pulses whatever the phase. Held for 4 x (n + 1) periods,
+high gives n shift pulses on every group and low gives n capture pulses.
+One capture pulse therefore needs ``scan_en`` low for 8 periods (10 ns),
+and a full load of the longest chain, 882 bits, needs it high for 3,532
+periods (4.415 us). A level held for less than 8 periods may give no pulse
+at all.
+
+The scan ports are timed in the shift mode against the group clock of
+the first or last flop of their chain. A scan input may arrive up to
+2.0 ns after that clock's mean arrival, and each scan output is valid
+2.0 ns before its next edge.
+
+5.3 Chains
+----------
+
+There are sixteen chains, chain i running from ``scan_in[i]`` to
+``scan_out[i]``, with 14,101 scan flops in all. Inside each stagger group
+the flops are ordered by clock gate and then by place, so chain neighbours
+share a branch of the clock tree. A chain that runs on into the next group
+crosses through a ``DLLx1`` lockup latch on the clock of the group it
+leaves. The latch adds no shift cycle. The table gives the chains.
+
+============ ============ ============ ============================
+Chains       Scan flops   Groups       Lockup latch
+============ ============ ============ ============================
+0 to 3       882 each     0            none
+4            882          0, then 1    one, on group 0's clock
+5 to 7       881 each     1            none
+8            881          1, then 2    one, on group 1's clock
+9 to 11      881 each     2            none
+12           881          2, then 3    one, on group 2's clock
+13 to 15     881 each     3            none
+============ ============ ============ ============================
+
+Scan flops are ``SDFH`` cells, which have only a ``QN`` output, so a chain
+inverts wherever the stitching passes ``QN`` on. The scan chain file gives
+every chain in order, one line a cell with its chain, position, kind
+(scan flop or lockup latch), group and instance name. Pattern generation
+reads it together with the final netlist.
+
+6 Power
+=======
+
+6.1 Supplies and grid
+---------------------
+
+The block has one supply pair, ``VDD`` and ``VSS``, at 0.63 V at SS. The
+table gives its grid. Widths, spacings and pitches are in um, and the
+spacing is the gap between the ``VDD`` and ``VSS`` straps of a pair.
+
+======= ============ ======== ========= ======== ==========================================
+Layer   Direction    Width    Spacing   Pitch    Use
+======= ============ ======== ========= ======== ==========================================
+M1, M2  horizontal   0.018    n/a       0.54     cell rails on every row
+M5      vertical     0.120    0.072     5.4      straps, and the join to the SRAM M4 bars
+M6      horizontal   0.288    0.096     5.4      straps
+M7      vertical     0.544    0.256     10.8     straps
+M8      horizontal   1.600    2.000     10.0     top straps, supply pins of the abstract
+M9      vertical     1.600    2.000     10.0     top straps and supply pins, under the bumps
+======= ============ ======== ========= ======== ==========================================
+
+The M9 ``VSS`` straps start at x = 2.28 um and the ``VDD`` straps at
+x = 5.88 um, and both repeat every 10 um across the block, 42 ``VSS`` and
+41 ``VDD`` straps in all. The M8 straps repeat every 10 um in y in the
+same way. Signals use M2 to M7, and no signal wire of the block is on M8
+or M9.
+
+6.2 Bumps
+---------
+
+The block is fed from the chip's bump array, with a 50 um pitch in both
+directions and ``VDD`` and ``VSS`` alternating in a checkerboard. Two
+rows, 50 um apart, are centred on the core's height. The table gives the
+bumps that the block's analysis assumes, each a 16 um square pad over its
+own net's M9 straps.
+
+====== ============ ========================================== ====================
+Row    y (um)       x (um)                                     First bump
+====== ============ ========================================== ====================
+0      27.65        7.36 to 407.36, every 50                   ``VDD`` at 7.36
+1      77.65        7.36 to 407.36, every 50                   ``VSS`` at 7.36
+====== ============ ========================================== ====================
+
+Each row has nine bumps, so the block takes nine ``VDD`` and nine ``VSS``
+bumps. The chip's bump array must land on these positions, or the block's
+IR analysis no longer holds.
+
+6.3 Power and IR drop
+---------------------
+
+The functional load is the bench's workload, all lanes busy on noisy
+source at SS, with each SRAM at 4 mW. The shift load is a random-fill
+shift simulation of the final netlist through every chain, with each SRAM
+idle at 0.5 mW. The static drop must stay within 3% of the supply on each
+rail at 1.25 times the load, which is 2.4% at the measured load since the
+drop is linear in it. The block's analysis holds each bump pad at the
+ideal supply, so its drop is the part of the chip's 3% used inside the
+block. The bumps, the package and the chip's own grid share what is left.
+
+The table gives the power and drop of the latest sign-off run.
+
+================================ ========================================= ========================
+Figure                           Value                                     Source
+================================ ========================================= ========================
+Power at the workload, SS        53.39 mW                                  full_01 sign-off run B
+of which SRAMs                   31.92 mW                                  full_01 sign-off run B
+of which clock tree              6.68 mW                                   full_01 sign-off run B
+of which leakage                 2.85 mW                                   full_01 sign-off run B
+Power in shift, SS               22.73 mW                                  full_01 sign-off run B
+Drop at the workload, ``VDD``    2.07% (13.1 mV), 2.59% at 1.25 times      full_01 sign-off run B
+Drop at the workload, ``VSS``    2.46% (15.5 mV), 3.08% at 1.25 times      full_01 sign-off run B
+Drop in shift, ``VDD``           0.62% (3.9 mV), 0.77% at 1.25 times       full_01 sign-off run B
+Drop in shift, ``VSS``           0.72% (4.6 mV), 0.91% at 1.25 times       full_01 sign-off run B
+================================ ========================================= ========================
+
+The full_01 drop on ``VSS`` exceeds the block's limit and leaves nothing of
+the 3% to the chip. Its worst point was a clock delay buffer near the
+north edge, east of the macro row.
+
+7 Keep-outs and limits of the views
+===================================
+
+The abstract obstructs every layer from M1 to M9 over the whole die, so
+the chip routes nothing across the block and reaches it only at its edge
+pins and its M8 and M9 supply straps. The 1.08 um margin between the die
+and the core holds no cell. Inside the block the macros carry keep-outs of
+2 um, and 6 um on their pin side, which the views need not show.
+
+The table lists what the views leave out and how the chip covers it.
+
+================================== ===================================================
+Left out                           What the chip does
+================================== ===================================================
+SRAM layouts                       merges the SRAM layouts into the empty cells
+Power data                         takes the block's power from section 6.3
+Test-mode timing in the models     times shift and capture from the netlist, the SPEF
+                                   and the shift and capture constraints
+Parasitics by corner               uses the one SPEF in every corner
+SRAM timing beyond typical         keeps the 10% derate on the SRAMs in every corner
+================================== ===================================================

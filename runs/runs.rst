@@ -9,30 +9,34 @@ Mealybug-IMD runs
 The table lists every run that decided something. Slack is at SS in the
 functional mode unless noted, in ps.
 
-========== ========= ========== ========== ========== ======= ========== ========= ==============
-Run        Commit    Stage      WNS        TNS        Hold    Overflow   DRC       Cell area
-========== ========= ========== ========== ========== ======= ========== ========= ==============
-synth_01a  7e7e0dc   synthesis  n/a        n/a        n/a     n/a        n/a       19,703 um2
-synth_01b  19edda8   synthesis  n/a        n/a        n/a     n/a        n/a       17,204 um2
-place_01   0da915a   placement  +19.5      0          n/a     n/a        n/a       18,733 um2
-place_02   499abd0   placement  +16.1      0          n/a     n/a        n/a       18,752 um2
-cts_01     7076746   clock tree +10.7      0          +2.7    n/a        n/a       20,355 um2
-route_01   7076746   routing    -52.9      -52.9      +2.5    0          stopped   20,501 um2
-route_01b  ddcb286   routing    -36.1      -36.1      -4.5    0          stopped   20,523 um2
-full_01    d37cd0a   placement  +20.4      0          n/a     n/a        n/a       18,748 um2
-full_01    d37cd0a   clock tree +10.3      0          +2.9    n/a        n/a       20,134 um2
-full_01    d37cd0a   global rt. +5.0       0          +2.0    0          n/a       20,442 um2
-full_01    7fbdf2c   routed     -13.3      n/a        -16.8   0          0         20,442 um2
-full_01    82ea41d   sign-off   -13.3      -16.2      -60.1   0          0         20,442 um2
-========== ========= ========== ========== ========== ======= ========== ========= ==============
+========= ======= ========== ===== ===== ===== ======== ======= ========= ========== ==========
+Run       Commit  Stage      WNS   TNS   Hold  Overflow DRC     Hold bufs Die area   Cell area
+========= ======= ========== ===== ===== ===== ======== ======= ========= ========== ==========
+synth_01a 7e7e0dc synthesis  n/a   n/a   n/a   n/a      n/a     n/a       n/a        19,703 um2
+synth_01b 19edda8 synthesis  n/a   n/a   n/a   n/a      n/a     n/a       n/a        17,204 um2
+place_01  0da915a placement  +19.5 0     n/a   n/a      n/a     0         n/a        18,733 um2
+place_02  499abd0 placement  +16.1 0     n/a   n/a      n/a     0         n/a        18,752 um2
+cts_01    7076746 clock tree +10.7 0     +2.7  n/a      n/a     9,154     n/a        20,355 um2
+route_01  7076746 routing    -52.9 -52.9 +2.5  0        stopped n/a       n/a        20,501 um2
+route_01b ddcb286 routing    -36.1 -36.1 -4.5  0        stopped n/a       n/a        20,523 um2
+full_01   d37cd0a placement  +20.4 0     n/a   n/a      n/a     0         37,370 um2 18,748 um2
+full_01   d37cd0a clock tree +10.3 0     +2.9  n/a      n/a     13,359    37,370 um2 20,134 um2
+full_01   d37cd0a global rt. +5.0  0     +2.0  0        n/a     14,124    37,370 um2 20,442 um2
+full_01   7fbdf2c routed     -13.3 n/a   -16.8 0        0       14,124    37,370 um2 20,442 um2
+full_01   82ea41d sign-off   -13.3 -16.2 -60.1 0        0       14,124    37,370 um2 20,442 um2
+full_02   5c69070 clock tree +8.9  0     +16.5 n/a      n/a     3,953     43,670 um2 20,500 um2
+full_02   5c69070 global rt. +15.3 0     +20.0 0        n/a     4,224     43,670 um2 20,522 um2
+========= ======= ========== ===== ===== ===== ======== ======= ========= ========== ==========
 
 Records: synth_01 (``synth_01.rst``), place_01 (``place_01.rst``), cts_01
-(``cts_01.rst``, which covers place_02 too), route_01 (``route_01.rst``)
-and full_01 (``full_01.rst``, the first full pass, whose clock tree row
+(``cts_01.rst``, which covers place_02 too), route_01 (``route_01.rst``),
+full_02 (``full_02.rst``, the second full pass on the revised outline and
+tree) and full_01 (``full_01.rst``, the first full pass, whose clock tree row
 is after the functional repair at SS and FF, and whose routed row is
 read from extracted parasitics in both corners before the ECO repair;
 its sign-off row is the whole sign-off run B, hold over every mode and
 corner, TNS in the functional mode at SS). Every run from place_01 on is from the RTL of 0da915a;
 the commit column gives the flow scripts. place_01 used those of 2b4c110.
 Cell area is the placed design area that the flow reports, macros
-included.
+included. Hold bufs counts the hold buffers that the repair stages report
+inserting (RSZ-0032), summed up to the stage.

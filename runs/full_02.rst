@@ -1,0 +1,122 @@
+.. ===========================================================================
+.. full_02.rst : second full pass, revised outline and clock tree
+.. ===========================================================================
+
+======================================
+Run full_02: second full pass
+======================================
+
+1 Run
+=====
+
+The RTL of commit 0da915a went from the floorplan through the clock tree,
+routing, fill, GDS and the hand-off views to the whole sign-off run
+(``make signoff ECO_ROUNDS=0``, eight threads), with the flow scripts of
+commit 5c69070 and the synthesized netlist of the earlier runs. It takes
+up the first pass's misses at their causes: the outline, the clock tree,
+the scan inputs timed in functional mode, the static test nets and the
+repair margins.
+
+2 Changes from full_01
+======================
+
+The changes are listed with the fault of the first pass that each answers.
+
+=============================== ============================================
+Change                          Fault in full_01
+=============================== ============================================
+Core of 382 rows at 4:1         56.26% final utilization on a core sized
+(412.56 x 103.14 um)            at 48% of the synthesized area
+SI false in func and capture,   9,154 functional hold buffers on scan
+SE constant checked in CI       inputs, although SE is a constant 0 there
+Chains ordered by clock gate    chain neighbours behind different gates,
+                                clocked up to the skew apart
+Gates at their registers'       one gate drove registers 130 um apart,
+centres, cloned over 30 um      through a long-wire buffer on its leaf
+No clock net repair by the      BUFx16f wire buffer on a gate's leaf net
+tree builder                    (217 ps clock slew at TT)
+core_clk trunk repeaters        172 ps and a 312 ps slew on the port's own
+                                driver over 200 um to the root buffer
+Subtree balancing by delay      gated subtrees' means spread over 133 ps
+buffers
+test_mode and scan_en           0.75 ns slew on test_mode from one BUFx2
+repeaters                       across the die
+20 ps setup and hold margins    18 ps setup and 19 ps hold lost from
+                                global route to extracted routing
+=============================== ============================================
+
+3 Floorplan and scan
+====================
+
+The outline is the largest that the die area goal allows. Its figures
+follow.
+
+================================= ==========================================
+Item                              Figure
+================================= ==========================================
+Core                              412.56 x 103.14 um, 42,551 um2, 382 rows
+Die                               414.72 x 105.30 um, 43,670 um2 (goal
+                                  43,700 um2)
+Utilization at the floorplan      40.96% of synthesized cells and macros
+Scan chains                       16 of 881 to 882 flops, 3 lockup latches
+Visits                            215 clock gates and 20 um tiles
+Scan links                        52,466 um (full_01: 31,260 um)
+================================= ==========================================
+
+Ordering the chains by clock gate lengthens the scan links by two thirds,
+since a chain now finishes one gate's registers before it moves on.
+
+4 Clock tree
+============
+
+The tree stage placed the 147 clock gates at their registers' centres and
+added 183 clones where the registers spread over more than 30 um. The tree
+builder then inserted 111 delay buffers of its own, and the balancing step
+2,750 more in five rounds, on the clock wire estimate at M5 (``FLW-0051``):
+
+::
+
+  [INFO FLW-0050] core_clk trunk: 4 repeaters to 1 loads
+  [INFO FLW-0051] round 1: 14114 registers, 537.8 to 692.7 ps, 90th percentile 651.8 ps
+  [INFO FLW-0051] round 5: 14114 registers, 642.2 to 712.3 ps, 90th percentile 661.1 ps
+  [INFO FLW-0052] clock balance: 2750 delay buffers
+
+The first attempt at balancing also moved late drivers up a level of the
+tree. That loaded the upper nets and made the latest registers later
+(601 to 769 ps), so only early groups are delayed now. The maximum still
+rose from 692.7 to 712.3 ps in the first round, since a chain of BUFx2
+delay cells gives its driver a slower input edge than the step allows for.
+
+``scripts/clock_skew.tcl``, which uses the platform's clock wire estimate
+and the 5% late derate, read the tree as follows:
+
+================== ============ ============ ============ ==========
+Database           Parasitics   Late min     Late max     Skew
+================== ============ ============ ============ ==========
+4_1_cts            placement    653.4 ps     761.6 ps     108.2 ps
+5_1_grt            placement    654.1 ps     762.1 ps     108.0 ps
+================== ============ ============ ============ ==========
+
+Group 3 arrives later than the others on that estimate (mean 741.8 ps
+against 702.6 to 715.2 ps), and the insertion delay stays above the
+450 ps bar at every register.
+
+5 Repair
+========
+
+Slack is in ps at SS in the functional mode, with the parasitics of the
+stage. Hold is the worst over the corners that the stage loads.
+
+================== ========= ========= ============ ============ ===========
+Stage              Setup     Hold      Hold buffers Design area  Note
+================== ========= ========= ============ ============ ===========
+4_1_cts            n/a       n/a       0            19,654 um2   tree
+4_2_repair         +8.9      +16.5     2,663        20,079 um2   func
+4_3_shift_hold     n/a       +19.9     406          20,109 um2   shift, FF
+4_4_capture_hold   n/a       +18.1     884          20,500 um2   capture, FF
+5_1_grt            +15.3     +20.0     271          20,522 um2   no overflow
+================== ========= ========= ============ ============ ===========
+
+The stages inserted 4,224 hold buffers, against 14,124 in full_01. Global
+routing ended without overflow (M2 at 41.6%, M3 at 32.8%), and read
+-72.9 ps of setup before its repair, against -45.2 ps in full_01.

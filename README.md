@@ -7,89 +7,97 @@ each by SATD plus lambda times a tabled rate, and returns the best four. It is
 one flat block in ASAP7 with eight SRAM macros, built for 943 ps (1.06 GHz) at
 SS, 0.63 V, 100 C.
 
-![full_01 final layout](runs/full_01.png)
+![full_02 placement by unit](runs/full_02_units.png)
 
-*full_01 final layout (6_final, flow 82ea41d): the eight SRAMs on the north
-edge, 109,254 cells and 134,288 filler and decap cells.*
+*full_02 placement after global routing (5_1_grt, flow 5c69070), cells
+coloured by unit: directional lanes, non-directional, filter intra, edge,
+input, sequencer, source, cost, rank and output; the eight SRAMs in the row
+on the north edge, pins in red.*
 
 The design is **not signed off**. The RTL passes its testbench, coverage and
 mutants, and is frozen at commit 0da915a (doc/spec.rst, section 12). The
-first full pass (full_01, runs/full_01.rst) runs from the floorplan through
-the clock tree, routing, fill, GDS, LEF and Liberty at SS and FF, and the
-whole sign-off run (`make signoff ECO_ROUNDS=0`, flow 82ea41d, run B):
-`SIGNOFF FAIL`, with 24 checks passed, among them routing, DRC and LVS,
-and ir, slack, clocks and electrical failed. Every failing item is in
-signoff/pending with its figure. The routed block went to sign-off
-unrepaired, since the ECO round on the routed database does not yet work.
+first full pass (full_01, runs/full_01.rst) went from the floorplan to GDS,
+the views and the whole sign-off run: `SIGNOFF FAIL` (run B, flow 82ea41d),
+with 24 checks passed, among them routing, DRC and LVS. The second pass
+(full_02, runs/full_02.rst, flow 5c69070) rebuilds the block on the revised
+outline and clock tree. It has reached global routing, with positive setup
+and hold slack and 4,224 hold buffers against 14,124; its detailed routing,
+final views and sign-off run had not finished when this record was written,
+so the sign-off figures below are still those of full_01.
 
 ## Targets and results
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Clock, core_clk at SS | 943 ps | -13.3 ps on 3 endpoints (sign-off, func, SS) | full_01 sign-off run B, flow 82ea41d |
+| Clock, core_clk at SS | 943 ps | -13.3 ps on 3 endpoints (sign-off, func, SS); +15.3 ps at global route in full_02 | full_01 sign-off run B, flow 82ea41d; full_02 5_1_grt, flow 5c69070 |
 | Lane-cycles per 16x16 block | at most 1,890 | 1,792 (896 cycles x 2 lanes) | bench workload run, RTL 0da915a |
 | Directional lanes | 2 to 4 | 2 | runs/synth_01.rst |
-| Placed instances | about 50,000 | 109,254 cells final (taps, fill excluded) | full_01 sign-off run B |
-| Utilization | 48% | 47.96% at floorplan, 56.26% final (open) | full_01 run B, scripts/check_cells.tcl |
-| SLVT share | at most 35% | 6.08% of cells, final | full_01 run B, scripts/check_cells.tcl |
-| core_clk skew, four groups | 80 ps | 146.6 ps on final parasitics (open) | full_01 run B, scripts/clock_skew.tcl |
+| Placed instances | about 50,000 (plan corrected to about 100,000) | 109,357 cells at global route (taps, fill excluded) | full_02 5_1_grt, scripts/check_cells.tcl |
+| Die area | at most 43,700 um2 | 43,670 um2 (414.72 x 105.30 um) | full_02 floorplan, flow 5c69070 |
+| Utilization | 48% | 48.23% at global route (open) | full_02 5_1_grt, scripts/check_cells.tcl |
+| SLVT share | at most 35% | 6.13% of cells | full_02 5_1_grt, scripts/check_cells.tcl |
+| core_clk skew, four groups | 80 ps | 146.6 ps final (full_01); 108.0 ps at global route on the placement estimate (full_02) (open) | scripts/clock_skew.tcl |
+| Insertion delay at SS | at most 450 ps | 654 to 762 ps at global route on the placement estimate (open) | full_02 5_1_grt, scripts/clock_skew.tcl |
 | Static IR drop | 2.4% at the workload | VDD 2.07%, VSS 2.46% (open) | full_01 sign-off run B |
 | Shift IR drop | 2.4% | VDD 0.62%, VSS 0.72% on the final netlist | full_01 run B, scripts/shift_ir.sh |
-| Hold in func, shift, capture | closed at SS and FF | -5.4 to -60.1 ps, every mode and corner (open) | full_01 sign-off run B |
+| Hold in func, shift, capture | closed at SS and FF | -5.4 to -60.1 ps, every mode and corner (full_01); +20.0 ps at global route, func (full_02) (open) | full_01 sign-off run B; full_02 5_1_grt |
 
-Slack, IR, utilization, place count and skew figures come from the whole
-sign-off run B of full_01 and the project's checks beside it (flow
-82ea41d, runs/full_01.rst, section 8); the others from the runs named.
+Sign-off figures come from the whole sign-off run B of full_01 and the
+project's checks beside it (flow 82ea41d, runs/full_01.rst, section 8);
+the full_02 figures from its stage logs and the project's scripts on its
+databases (runs/full_02.rst); the others from the runs named.
 
 ## Status
 
 Closed:
 - Specification (doc/spec.rst), interface (doc/interface.rst), unit contracts
-  (doc/units.rst), design review table (doc/design_review.rst) and
-  integration notes (doc/integration.rst).
+  (doc/units.rst), design review table with DR1 to DR13 and R1 to R4
+  (doc/design_review.rst) and integration notes (doc/integration.rst,
+  whose run-dependent figures are still full_01's).
 - Reference model and generated test cases (model/, tests/cases/).
 - Full-size RTL with two lanes, frozen at 0da915a; `signoff run --only
-  lock,design,bench,coverage,mutants` passes (twelve bench runs, 26 of 30
-  and 18 of 20 mutants caught; the survivors are listed with their reasons
-  in the specification, section 11).
+  lock,design,bench,coverage,mutants` passes. The capture run checks that
+  words sent in shift never reach the SRAMs; three project faults
+  (`[[fault]]` in signoff/ime_array.toml) pass the faults check.
 - Scan: sixteen chains of 881 to 882 flops in four groups with three lockup
-  latches, stitched by the flow after global placement, constrained by
-  constraints/scan.sdc and held to the floorplan and scan rules in CI.
-- SRAM pin access: the macro row is placed so that every SRAM pin lies on an
-  M4 track; detailed routing of full_01 converged to no violation in six
-  iterations (runs/full_01.rst, sections 4 and 5).
-- Whole sign-off run of the full-size block (full_01 run B, flow 82ea41d):
-  routing, DRC, LVS, structure, crossings, placement, grid, macros, power,
-  equivalence and gate simulation pass. The ECO stage and the final stage
-  extract in a way that keeps the router's patches (runs/full_01.rst,
-  section 7).
-- Own checks, all run on the final database and netlist of full_01 run B:
-  test clock controller (scripts/check_test_clocks.sh), four-state reset
-  simulation (scripts/reset_xcheck.sh), floorplan and chain rules
-  (scripts/check_floorplan.tcl, scripts/check_scan.tcl), scan shift
-  simulation through all sixteen chains (scripts/scan_shift_sim.sh), shift
-  IR drop (scripts/shift_ir.sh) and SLVT share (scripts/check_cells.tcl)
-  pass; skew (scripts/clock_skew.tcl) and utilization fail (below).
+  latches, ordered by clock gate and place inside each group. SI checks are
+  false in func and capture, where every scan enable is a constant 0;
+  flow/ci_check.tcl fails unless it is, in CI.
+- Hand-off set: `make views` and `make handoff` (GDS, LEF, Liberty at SS,
+  TT and FF, netlists, SPEF, SDC by mode, manifest) with its own check,
+  which passed on the full_01 set and fails on damaged copies
+  (scripts/fault_handoff.sh).
+- Whole sign-off run of the full-size block (full_01 run B): routing, DRC,
+  LVS, structure, crossings, placement, grid, macros, power, equivalence
+  and gate simulation pass, and the own checks pass except skew and
+  utilization.
 
 Open (signoff/pending):
-- Setup -13.3 ps on 3 endpoints and hold -5.4 to -60.1 ps in every mode
-  and corner: the routed block went to sign-off unrepaired
-  (`ECO_ROUNDS=0`). The ECO round's incremental detailed route rerouted
-  the whole die when it last ran (runs/full_01.rst, section 6), in a
-  session whose extraction had dropped the router's patches; it has not
-  run since that fault was fixed.
-- Slew: 0.75 ns on the static test_mode net (one BUFx2 port buffer to 12
-  loads); clock slew 217 ps at TT against 60 ps on 293 register clock
-  pins behind a repair wire buffer on a clock gate's leaf net.
-- Port skew 49.6 ps against 47.15 ps on one core_clk input register.
-- Static IR drop on VSS 2.46% against 2.4%.
-- core_clk skew is 146.6 ps against 80 ps: the clock gates' subtrees are
-  balanced only coarsely against each other, and the tree costs about
-  15,000 hold buffers (runs/cts_01.rst, runs/full_01.rst).
-- Utilization is 56.26% against 48%.
-- The SRAM hold mutant (shift mode only) has no test.
-- CI takes about 30 minutes on a clean clone, above the 20-minute aim,
-  mostly in timing-driven global placement of 91,000 cells.
+- full_02 sign-off: detailed routing, the views and the whole sign-off run
+  of the revised block (`make signoff ECO_ROUNDS=0`) have not finished.
+- Setup -13.3 ps and hold -5.4 to -60.1 ps in full_01's sign-off run; the
+  routed block goes to sign-off unrepaired (`ECO_ROUNDS=0`). The ECO stage
+  keeps 99.7% of the nets routed into its detailed route, but the router
+  still visits the whole die and passed 14 GB at four threads within three
+  minutes, so the round has not run to its end.
+- Skew and insertion delay: the revised tree (gates at their registers and
+  cloned, trunk repeaters, subtree balancing) cut the spread from 158 ps to
+  108 ps on the placement estimate, above 80 ps. Insertion delay is 650 to
+  760 ps against 450 ps: the trunk's four repeaters take 160 ps, the tree
+  builder's own delay buffers up to 130 ps, and long group-tree branches
+  the rest (runs/full_02.rst, section 4).
+- Utilization 48.23% against 48%: the outline is at the die area goal, and
+  the 183 clone gates and 2,750 balancing delay buffers outweigh the
+  10,000 hold buffers saved.
+- Slew on the static test nets and clock slew (full_01): cured at their
+  causes in full_02 (repeaters on test_mode and scan_en, no clock net
+  repair by the tree builder), to be shown by its sign-off run.
+- Port skew 49.6 ps against 47.15 ps and VSS drop 2.46% against 2.4%
+  (full_01).
+- The ce_in-only SRAM hold mutant survives: reads without writes in shift
+  leave no trace at the ports.
+- CI takes about 35 minutes on a clean clone, mostly in timing-driven
+  global placement.
 
 ## Use
 
@@ -104,7 +112,9 @@ The test command, which CI runs:
 
 Flow targets, each stage rebuilt when its inputs' content changes:
 `make synth`, `make floorplan`, `make place`, `make cts`, `make route`,
-`make views` (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC) and
+`make views` (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC by
+mode), `make handoff` (the views in build/handoff with a manifest and the
+set's own check), `make pictures` and
 `make signoff`, which builds everything and runs the whole sign-off and the
 project's own checks (scripts/signoff.sh); its first run, or one with
 `SIGNOFF_RECORD=1`, writes the figures that later runs are compared with to
