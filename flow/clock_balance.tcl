@@ -36,7 +36,9 @@ set steps [expr {int((abs($lx - $px) + abs($ly - $py)) / (50.0 * $dbu))}]
 set link $trunk
 for {set step 1} {$step <= $steps} {incr step} {
   set buffer [odb::dbInst_create $block $trunk_master core_clk_trunk_$step]
-  set output [odb::dbNet_create $block core_clk_trunk_$step]
+  # A net named as its driver made the SPEF's name map give both the same
+  # index, and the timer then left the trunk without parasitics.
+  set output [odb::dbNet_create $block core_clk_trunk_net_$step]
   $output setSigType CLOCK
   [$buffer findITerm A] connect $link
   [$buffer findITerm Y] connect $output
