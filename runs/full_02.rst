@@ -101,6 +101,41 @@ Group 3 arrives later than the others on that estimate (mean 741.8 ps
 against 702.6 to 715.2 ps), and the insertion delay stays above the
 450 ps bar at every register.
 
+The insertion delay splits as follows on the earliest register of
+5_1_grt (``u_source.filter_src[49]``, early arrival at SS, clock wires at
+M5, no derate). The trunk's four BUFx12 repeaters take 35 ps each over
+their 50 um, the tree builder's own delay buffers 130 ps on this branch,
+and the gated subtree below its clone gate 75 ps:
+
+::
+
+   20.4   20.4 ^ core_clk (in)
+   34.9   55.3 ^ core_clk_trunk_1/Y (BUFx12_ASAP7_75t_L)
+   33.9  160.7 ^ core_clk_trunk_4/Y (BUFx12_ASAP7_75t_L)
+   30.5  247.0 ^ u_test_clocks.u_group_mux1.u_select/Y (AO22x2_ASAP7_75t_L)
+   41.1  353.7 ^ delaybuf_56_core_clk/Y (BUFx12_ASAP7_75t_L)
+   41.2  443.1 ^ delaybuf_54_core_clk/Y (BUFx12_ASAP7_75t_L)
+   23.6  511.0 ^ u_source.u_filter_gate.u_icg_clone_1/GCLK (ICGx1_ASAP7_75t_L)
+    0.1  561.9 ^ u_source.filter_src[49]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+
+The same register's output then passes eight hold buffers to a later
+clocked register of the filter intra unit, the kind of path behind most of
+the 4,224. The tree's upper levels run as long point-to-point branches
+from the mux cluster:
+
+.. image:: full_02_clock.png
+
+*Clock tree of full_02 at 5_1_grt: trunk and group branches (violet),
+clock gates (green), tree buffers (blue), the tree builder's delay buffers
+(orange), balancing delay buffers (olive), trunk repeaters (red).*
+
+The next attempt must therefore shorten the tree rather than pad it: the
+trunk on M6 and M7 at double width with fewer, larger repeaters, the tree
+builder's latency balancing left off in favour of the balancing step, and
+the group roots placed at their groups' centres, so that the early
+subtrees need fewer delay cells and the area they cost returns to the
+utilization budget.
+
 5 Repair
 ========
 
@@ -120,3 +155,71 @@ Stage              Setup     Hold      Hold buffers Design area  Note
 The stages inserted 4,224 hold buffers, against 14,124 in full_01. Global
 routing ended without overflow (M2 at 41.6%, M3 at 32.8%), and read
 -72.9 ps of setup before its repair, against -45.2 ps in full_01.
+
+6 Port slack after the tree
+===========================
+
+The port budgets count from the mean clock arrival at each port's
+registers, so the long insertion delay does not reach the ports. The worst
+slack of each port group on 5_1_grt, with propagated clocks, the port
+budgets moved onto the built tree and the placement estimate (clock wires
+at M5), is given in the next table in ps.
+
+============= ============ ===========
+Port group    Setup, SS    Hold, FF
+============= ============ ===========
+``out_data``  +162.1       +104.7
+``out_valid`` +226.9       +131.6
+``in_ready``  +166.2       +157.1
+``in_data``   +106.6       +51.6
+``in_valid``  +103.4       +59.5
+``out_ready`` +31.0        +38.3
+============= ============ ===========
+
+7 Routed block before the ECO stage
+===================================
+
+Detailed routing converged to no violation in five iterations (34,970,
+5,270, 3,962 and 113 violations, then 0) in 2 h 14 min at eight threads,
+with a peak of 37.9 GB. The ECO stage extracted the routed database in a
+session of its own and read it into both corners:
+
+::
+
+  [INFO FLW-0020] routed: setup 8.4 ps, hold 11.5 ps
+  [INFO FLW-0023] ECO_ROUNDS is 0: the routed database goes on unrepaired
+
+So the 20 ps margins held: the move from global route to extracted routing
+cost 6.9 ps of setup and 8.5 ps of hold, against 18 and 19 ps in full_01,
+and the functional mode needs no ECO at either corner.
+
+``scripts/clock_skew.tcl`` on the routed database with that extraction
+(the measurement before the ECO stage) read 83.6 ps over the four groups,
+against 146.6 ps in full_01. The flops alone spread over 76.0 ps, and the
+latest sink is an SRAM clock pin. Insertion delay by group, late at SS, is
+given in the next table in ps.
+
+====== ======= ======= ======= ==============
+Group  Min     Mean    Max     Latest sink
+====== ======= ======= ======= ==============
+0      553.3   582.6   607.3   flop
+1      563.2   581.5   636.9   SRAM clock pin
+2      558.7   581.2   616.4   flop
+3      562.9   588.1   629.3   flop
+====== ======= ======= ======= ==============
+
+The same script failed a second item: the four core_clk trunk nets had no
+parasitics in the timer. Each bore its repeater's name, and the SPEF's
+name map gave both one index, so the trunk's wire delay is missing from
+these figures (the same for every register, so the skew stands). The nets
+are named apart from their drivers from commit da7011e on.
+
+8 Not run or open
+=================
+
+At the time of this record the fill stage, the final views and the whole
+sign-off run of full_02 were still to run. Utilization at global route
+(48.23%, ``scripts/check_cells.tcl``) already exceeds 48%, since detailed
+routing adds no cell. Skew (83.6 ps against 80) and insertion delay (553
+to 637 ps against 450) are open, and shift and capture hold were not
+measured on the routed block.

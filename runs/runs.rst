@@ -26,12 +26,14 @@ full_01   7fbdf2c routed     -13.3 n/a   -16.8 0        0       14,124    37,370
 full_01   82ea41d sign-off   -13.3 -16.2 -60.1 0        0       14,124    37,370 um2 20,442 um2
 full_02   5c69070 clock tree +8.9  0     +16.5 n/a      n/a     3,953     43,670 um2 20,500 um2
 full_02   5c69070 global rt. +15.3 0     +20.0 0        n/a     4,224     43,670 um2 20,522 um2
+full_02   5c69070 routed     +8.4  0     +11.5 0        0       4,224     43,670 um2 20,522 um2
 ========= ======= ========== ===== ===== ===== ======== ======= ========= ========== ==========
 
 Records: synth_01 (``synth_01.rst``), place_01 (``place_01.rst``), cts_01
 (``cts_01.rst``, which covers place_02 too), route_01 (``route_01.rst``),
 full_02 (``full_02.rst``, the second full pass on the revised outline and
-tree) and full_01 (``full_01.rst``, the first full pass, whose clock tree row
+tree, whose routed row is read from extracted parasitics in both
+corners before the ECO stage) and full_01 (``full_01.rst``, the first full pass, whose clock tree row
 is after the functional repair at SS and FF, and whose routed row is
 read from extracted parasitics in both corners before the ECO repair;
 its sign-off row is the whole sign-off run B, hold over every mode and

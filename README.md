@@ -20,27 +20,28 @@ first full pass (full_01, runs/full_01.rst) went from the floorplan to GDS,
 the views and the whole sign-off run: `SIGNOFF FAIL` (run B, flow 82ea41d),
 with 24 checks passed, among them routing, DRC and LVS. The second pass
 (full_02, runs/full_02.rst, flow 5c69070) rebuilds the block on the revised
-outline and clock tree. It has reached global routing, with positive setup
-and hold slack and 4,224 hold buffers against 14,124; its detailed routing,
-final views and sign-off run had not finished when this record was written,
-so the sign-off figures below are still those of full_01.
+outline and clock tree. It is routed with no violation and, on extracted
+parasitics, +8.4 ps of setup and +11.5 ps of hold in the functional mode
+at SS and FF, with 4,224 hold buffers against 14,124. Its fill, final views
+and sign-off run had not finished when this record was written, so the
+sign-off figures below are still those of full_01.
 
 ## Targets and results
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Clock, core_clk at SS | 943 ps | -13.3 ps on 3 endpoints (sign-off, func, SS); +15.3 ps at global route in full_02 | full_01 sign-off run B, flow 82ea41d; full_02 5_1_grt, flow 5c69070 |
+| Clock, core_clk at SS | 943 ps | -13.3 ps on 3 endpoints (sign-off, func, SS, full_01); +8.4 ps routed, extracted (full_02) | full_01 sign-off run B, flow 82ea41d; full_02 5_3_eco, flow 5c69070 |
 | Lane-cycles per 16x16 block | at most 1,890 | 1,792 (896 cycles x 2 lanes) | bench workload run, RTL 0da915a |
 | Directional lanes | 2 to 4 | 2 | runs/synth_01.rst |
 | Placed instances | about 50,000 (plan corrected to about 100,000) | 109,357 cells at global route (taps, fill excluded) | full_02 5_1_grt, scripts/check_cells.tcl |
 | Die area | at most 43,700 um2 | 43,670 um2 (414.72 x 105.30 um) | full_02 floorplan, flow 5c69070 |
 | Utilization | 48% | 48.23% at global route (open) | full_02 5_1_grt, scripts/check_cells.tcl |
 | SLVT share | at most 35% | 6.13% of cells | full_02 5_1_grt, scripts/check_cells.tcl |
-| core_clk skew, four groups | 80 ps | 146.6 ps final (full_01); 108.0 ps at global route on the placement estimate (full_02) (open) | scripts/clock_skew.tcl |
-| Insertion delay at SS | at most 450 ps | 654 to 762 ps at global route on the placement estimate (open) | full_02 5_1_grt, scripts/clock_skew.tcl |
+| core_clk skew, four groups | 80 ps | 146.6 ps final (full_01); 83.6 ps routed, extracted, before the ECO stage (full_02) (open) | scripts/clock_skew.tcl |
+| Insertion delay at SS | at most 450 ps | 553 to 637 ps routed, extracted, trunk wires excluded (open) | full_02 5_2_route, scripts/clock_skew.tcl |
 | Static IR drop | 2.4% at the workload | VDD 2.07%, VSS 2.46% (open) | full_01 sign-off run B |
 | Shift IR drop | 2.4% | VDD 0.62%, VSS 0.72% on the final netlist | full_01 run B, scripts/shift_ir.sh |
-| Hold in func, shift, capture | closed at SS and FF | -5.4 to -60.1 ps, every mode and corner (full_01); +20.0 ps at global route, func (full_02) (open) | full_01 sign-off run B; full_02 5_1_grt |
+| Hold in func, shift, capture | closed at SS and FF | -5.4 to -60.1 ps, every mode and corner (full_01); +11.5 ps routed, extracted, func at SS and FF (full_02); shift and capture not yet measured (open) | full_01 sign-off run B; full_02 5_3_eco |
 
 Sign-off figures come from the whole sign-off run B of full_01 and the
 project's checks beside it (flow 82ea41d, runs/full_01.rst, section 8);
@@ -73,17 +74,17 @@ Closed:
   utilization.
 
 Open (signoff/pending):
-- full_02 sign-off: detailed routing, the views and the whole sign-off run
-  of the revised block (`make signoff ECO_ROUNDS=0`) have not finished.
+- full_02 sign-off: fill, the views and the whole sign-off run of the
+  revised block (`make signoff ECO_ROUNDS=0`) have not finished.
 - Setup -13.3 ps and hold -5.4 to -60.1 ps in full_01's sign-off run; the
   routed block goes to sign-off unrepaired (`ECO_ROUNDS=0`). The ECO stage
   keeps 99.7% of the nets routed into its detailed route, but the router
   still visits the whole die and passed 14 GB at four threads within three
   minutes, so the round has not run to its end.
 - Skew and insertion delay: the revised tree (gates at their registers and
-  cloned, trunk repeaters, subtree balancing) cut the spread from 158 ps to
-  108 ps on the placement estimate, above 80 ps. Insertion delay is 650 to
-  760 ps against 450 ps: the trunk's four repeaters take 160 ps, the tree
+  cloned, trunk repeaters, subtree balancing) cut the skew on the extracted
+  routed block from 146.6 ps to 83.6 ps, above 80 ps. Insertion delay is
+  553 to 637 ps against 450 ps: the trunk's four repeaters take 160 ps, the tree
   builder's own delay buffers up to 130 ps, and long group-tree branches
   the rest (runs/full_02.rst, section 4).
 - Utilization 48.23% against 48%: the outline is at the die area goal, and
