@@ -214,12 +214,44 @@ name map gave both one index, so the trunk's wire delay is missing from
 these figures (the same for every register, so the skew stands). The nets
 are named apart from their drivers from commit da7011e on.
 
-8 Not run or open
-=================
+8 Final database and the project's checks
+==========================================
 
-At the time of this record the fill stage, the final views and the whole
-sign-off run of full_02 were still to run. Utilization at global route
-(48.23%, ``scripts/check_cells.tcl``) already exceeds 48%, since detailed
-routing adds no cell. Skew (83.6 ps against 80) and insertion delay (553
-to 637 ps against 450) are open, and shift and capture hold were not
-measured on the routed block.
+Fill and the final stage then ran (``6_final``, flow 5c69070), and its own
+report, with the SPEF read into both corners, read ``worst slack max
+8.35`` and ``worst slack min 11.48``. The GDS merge wrote the layout. The
+project's scripts on the final database read as follows.
+
+=========================== ======== ==========================================
+Check                       Result   Figure
+=========================== ======== ==========================================
+``check_cells.tcl``         FAIL     utilization 48.23% against 48%
+``check_cells.tcl``         pass     SLVT 6.13% of cells
+``check_floorplan.tcl``     pass     every rule
+``check_scan.tcl``          pass     14,101 flops in 16 chains
+``reset_xcheck.sh``         FAIL     the netlist does not compile
+``scan_shift_sim.sh``       FAIL     the netlist does not compile
+``shift_ir.sh``             FAIL     the netlist does not compile
+=========================== ======== ==========================================
+
+The three simulations stopped at the same error: each core_clk trunk net
+bears its repeater's name, which Verilog forbids in one module.
+
+::
+
+  build/flow/6_final.v:378831: error: 'core_clk_trunk_1' has already been declared in this scope.
+  build/flow/6_final.v:94201:      : It was declared here as a net.
+
+It is the fault that left the trunk without parasitics in section 7. The
+final netlist of full_02 is therefore no valid hand-off, and the views and
+the whole sign-off run were stopped before they finished. The trunk nets
+are named apart from their drivers from commit da7011e on, and the next
+pass runs with that fix from the clock tree stage.
+
+9 Open
+======
+
+Sign-off of the revised block waits for that pass. Utilization (48.23%
+against 48%) already exceeds its bar, since no later stage adds a cell, and
+skew (83.6 ps against 80) and insertion delay (553 to 637 ps against 450)
+are open. Shift and capture hold were not measured on the routed block.

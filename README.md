@@ -9,7 +9,7 @@ SS, 0.63 V, 100 C.
 
 ![full_02 placement by unit](runs/full_02_units.png)
 
-*full_02 placement after global routing (5_1_grt, flow 5c69070), cells
+*full_02 final placement (6_final, flow 5c69070), cells
 coloured by unit: directional lanes, non-directional, filter intra, edge,
 input, sequencer, source, cost, rank and output; the eight SRAMs in the row
 on the north edge, pins in red.*
@@ -22,9 +22,11 @@ with 24 checks passed, among them routing, DRC and LVS. The second pass
 (full_02, runs/full_02.rst, flow 5c69070) rebuilds the block on the revised
 outline and clock tree. It is routed with no violation and, on extracted
 parasitics, +8.4 ps of setup and +11.5 ps of hold in the functional mode
-at SS and FF, with 4,224 hold buffers against 14,124. Its fill, final views
-and sign-off run had not finished when this record was written, so the
-sign-off figures below are still those of full_01.
+at SS and FF, with 4,224 hold buffers against 14,124. Its final netlist does
+not compile, since each core_clk trunk net bears its repeater's name, so
+its views and sign-off run were stopped; the nets are named apart from
+commit da7011e on, and the sign-off figures below are still those of
+full_01.
 
 ## Targets and results
 
@@ -74,8 +76,10 @@ Closed:
   utilization.
 
 Open (signoff/pending):
-- full_02 sign-off: fill, the views and the whole sign-off run of the
-  revised block (`make signoff ECO_ROUNDS=0`) have not finished.
+- full_02 sign-off: the final netlist does not compile (a trunk net and
+  its repeater share a name, which the own simulations caught), so the
+  views and the whole sign-off run were stopped. The next pass carries the
+  fix from the clock tree stage (runs/full_02.rst, section 8).
 - Setup -13.3 ps and hold -5.4 to -60.1 ps in full_01's sign-off run; the
   routed block goes to sign-off unrepaired (`ECO_ROUNDS=0`). The ECO stage
   keeps 99.7% of the nets routed into its detailed route, but the router
