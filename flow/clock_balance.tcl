@@ -50,7 +50,11 @@ proc build_trunk {name pitch master} {
   set ly [expr {$sum_y / [llength $loads]}]
   set steps [expr {max(1, int((abs($lx - $px) + abs($ly - $py)) / ($pitch * $dbu)))}]
   set link $trunk
-  for {set step 1} {$step <= $steps} {incr step} {
+  # One repeater more than the pitches: the first at the pin and the last
+  # at the loads' centre. With the last one a pitch short of the loads, the
+  # test_clk trunk drove the controller's 12 registers over 100 um, and their
+  # clock pins read 189 ps of slew at TT against 60 in full_03.
+  for {set step 1} {$step <= $steps + 1} {incr step} {
     set buffer [odb::dbInst_create $block $master ${name}_trunk_$step]
     # A net named as its driver made the SPEF's name map give both the same
     # index, and the timer then left the trunk without parasitics.
@@ -77,7 +81,7 @@ proc build_trunk {name pitch master} {
       assign_ndr -ndr CLOCK_2S -net [$net getName]
     }
   }
-  utl::info FLW 50 "$name trunk: $steps repeaters to [llength $loads] loads"
+  utl::info FLW 50 "$name trunk: [expr {$steps + 1}] repeaters to [llength $loads] loads"
 }
 build_trunk core_clk $trunk_pitch $trunk_master
 build_trunk test_clk $trunk_pitch $trunk_master

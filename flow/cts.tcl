@@ -40,18 +40,56 @@ utl::info FLW 1 [format "%d test clock cells at (%.1f, %.1f) um" $index \
 
 # The group buffers' input nets are kept from repair, so their drivers
 # follow them into the cluster: one left behind loaded 51.7 fF.
+# The same nets also feed the controller's functional logic (the shift
+# enable and phase decode), two gates some way off. Kept from repair, the
+# INVx1 that drives them saw 39 fF and 497 ps of slew after the tree of
+# the fourth pass, and that edge is the group clock in shift and capture:
+# its delay differed by up to 70 ps between groups at SS, and a capture
+# path from in_data, budgeted against group 0, missed hold by 48.6 ps
+# into group 2 at sign-off in full_03. The functional loads move to a net
+# of their own behind a buffer, so the group clock's inverter drives the
+# group buffer alone; the new net is free for repair.
+set side_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set side_count 0
 foreach inst [$block getInsts] {
   if {![string match u_test_clocks.u_group_buffer* [$inst getName]]} {
     continue
   }
-  foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+  set net [[$inst findITerm A] getNet]
+  lassign [$inst getLocation] x y
+  set height [[$inst getMaster] getHeight]
+  set side {}
+  foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
-      lassign [$inst getLocation] x y
-      [$iterm getInst] setLocation $x [expr {$y - 4 * [[$inst getMaster] getHeight]}]
+      [$iterm getInst] setLocation $x [expr {$y - 4 * $height}]
       [$iterm getInst] setPlacementStatus PLACED
+    } elseif {[$iterm isInputSignal] && [$iterm getInst] ne $inst} {
+      lappend side $iterm
     }
   }
+  if {![llength $side]} {
+    continue
+  }
+  set kept [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  set buffer [odb::dbInst_create $block $side_master [$inst getName]_side]
+  set output [odb::dbNet_create $block [$inst getName]_side_net]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  $buffer setLocation $x [expr {$y - 5 * $height}]
+  $buffer setPlacementStatus PLACED
+  foreach iterm $side {
+    set load [$iterm getInst]
+    set load_kept [$load isDoNotTouch]
+    $load setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $output
+    $load setDoNotTouch $load_kept
+  }
+  $net setDoNotTouch $kept
+  incr side_count [llength $side]
 }
+utl::info FLW 5 "group clock drivers: $side_count functional loads moved behind their own buffers"
 
 # ---------------------------------------------------------------- clock gates
 # A gate placed by timing alone can sit far from its registers, and one

@@ -56,6 +56,31 @@ set centre_x [expr {([$core xMin] + [$core xMax]) / 2}]
 set centre_y [expr {([$core yMin] + [$core yMax]) / 2}]
 set first_x  [expr {$centre_x - (($centre_x - [$core xMin]) / $pitch) * $pitch}]
 
+# Each 16 um pad must cover two M9 straps of each net: a VSS strap at s, VDD
+# at s + 3.6, VSS at s + 10 and VDD at s + 13.6 um, so the pad's centre sits
+# at s + 6.8 um. Centred on the core alone, a VDD pad covered one VDD strap
+# and a VSS pad two (81 against 162 feed points in full_03), and VDD read
+# 2.62% of static drop at sign-off. Move the first bump east onto the next
+# such centre; the 50 um pitch keeps every bump on one.
+set vss_strap {}
+foreach swire [[$block findNet VSS] getSWires] {
+  foreach box [$swire getWires] {
+    if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
+      lappend vss_strap [expr {([$box xMin] + [$box xMax]) / 2}]
+    }
+  }
+}
+if {[llength $vss_strap] == 0} {
+  utl::error FLW 31 "no VSS strap on M9"
+}
+set strap_pitch [expr {round(10.0 * $dbu)}]
+set offset      [expr {round(6.8 * $dbu)}]
+set strap_0     [tcl::mathfunc::min {*}$vss_strap]
+set phase       [expr {($first_x - $strap_0 - $offset) % $strap_pitch}]
+if {$phase != 0} {
+  set first_x [expr {$first_x + $strap_pitch - $phase}]
+}
+
 set bumps [open $flow_dir/bumps.txt w]
 foreach row {0 1} {
   set y [expr {$centre_y + ($row - 0.5) * $pitch}]
