@@ -344,12 +344,14 @@ own net's M9 straps.
 ====== ============ ========================================== ====================
 Row    y (um)       x (um)                                     First bump
 ====== ============ ========================================== ====================
-0      27.65        7.36 to 407.36, every 50                   ``VDD`` at 7.36
-1      77.65        7.36 to 407.36, every 50                   ``VSS`` at 7.36
+0      27.65        9.88 to 409.88, every 50                   ``VDD`` at 9.88
+1      77.65        9.88 to 409.88, every 50                   ``VSS`` at 9.88
 ====== ============ ========================================== ====================
 
 Each row has nine bumps, so the block takes nine ``VDD`` and nine ``VSS``
-bumps. The chip's bump array must land on these positions, or the block's
+bumps. Each pad lies over two M9 straps of its own net, 10 um apart (the
+last ``VDD`` bump of row 0 over one, where the grid ends): 153 ``VDD`` and
+162 ``VSS`` feed points in the committed power sources. The chip's bump array must land on these positions, or the block's
 IR analysis no longer holds.
 
 6.3 Power and IR drop

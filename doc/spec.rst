@@ -336,6 +336,15 @@ registers, so the chip must deliver the same arrival to the block's
 neighbours, and the timing models carry the block's clock latency for
 that purpose.
 
+The ``core_clk`` and ``test_clk`` trunks are chains of ``BUFx16f`` SLVT
+repeaters, one at the pin, one every 100 um and one at the centre of the
+trunk's loads (the group muxes, or the test clock controller's registers),
+routed with double spacing on M4 to M7. In shift and capture, each group
+clock leaves the controller through an inverter and the group buffer; the
+controller logic that also reads the group's phase register hangs on a
+buffer of its own, so that the group clock's inverter drives the group
+buffer alone and the four group clocks see the same edge.
+
 The static test nets ``test_mode`` and ``scan_en`` are buffered as trees
 with repeaters, like any other net, because the slew limit applies to them
 too.
@@ -347,8 +356,12 @@ The supplies are VDD and VSS. M1 and M2 carry the cell rails, M5 to M7 the
 intermediate straps and M8 and M9 the top straps, fed from a bump array of 50
 um pitch with VDD and VSS alternating in a checkerboard. Two bump rows, 50 um
 apart, are centred on the core's height, at 27.65 and 77.65 um, with nine
-bumps each from x = 7.36 um. Each bump feeds its rail's M9 straps inside a
-16 um square pad. Signals use M2 to M7 only. The table gives the grid as
+bumps each from x = 9.88 um. Each bump feeds its rail's M9 straps inside a
+16 um square pad, and sits at the middle of two VSS and VDD strap pairs so
+that the pad covers two straps of each net (one at the east end of row 0,
+where the grid ends). Centred on the core alone, from x = 7.36 um, a VDD
+pad covered one VDD strap and a VSS pad two, and the VDD drop read 2.62%
+against 2.4% (full_03). Signals use M2 to M7 only. The table gives the grid as
 built. Widths, spacings and pitches are in um, and the spacing is the gap
 between the VDD and VSS straps of a pair.
 

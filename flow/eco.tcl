@@ -31,6 +31,8 @@ source [file join [file dirname [info script]] keep_test_clocks.tcl]
 # database that this stage saves, and parasitics left to the session's
 # default reach one corner only.
 set ::extract_script [file join [file dirname [info script]] extract.tcl]
+set ::test_hold_script [file join [file dirname [info script]] test_hold.tcl]
+source [file join [file dirname [info script]] eco_edits.tcl]
 proc extract_both_corners {stage} {
   global flow_dir
   set spef $flow_dir/5_3_eco_extracted.spef
@@ -187,6 +189,38 @@ proc routed_nets {} {
   return $count
 }
 
+# ---------------------------------------------------------------- test modes
+# Shift and capture hold are repaired on placement parasitics before the
+# route, at FF only; extracted routing then took up to 52 ps of that at
+# sign-off (full_03). Each test mode is repaired here again at FF and at SS,
+# each in a session of its own on the routed database and its extracted
+# parasitics (flow/test_hold.tcl), in turn, each session starting from the
+# edits of those before it. The edits are replayed into this session in the
+# round below and routed with its own.
+set test_edits  $flow_dir/5_3_eco_test_edits.txt
+set test_margin [expr {[info exists ::env(TEST_HOLD_MARGIN)] ? $::env(TEST_HOLD_MARGIN) : 10}]
+set test_cells  0
+file delete -force $test_edits
+if {$::env(ECO_ROUNDS) > 0} {
+  foreach {mode corner} {shift fast shift slow capture fast capture slow} {
+    set ::env(TEST_HOLD_MODE)   $mode
+    set ::env(TEST_HOLD_CORNER) $corner
+    set ::env(TEST_HOLD_SPEF)   $flow_dir/5_3_eco_extracted.spef
+    set ::env(TEST_HOLD_EDITS)  $test_edits
+    set ::env(TEST_HOLD_MARGIN) $test_margin
+    exec openroad -no_init -no_splash -exit -threads $::env(NUM_CORES) \
+      $::test_hold_script >@ stdout 2>@ stderr
+  }
+  set stream [open $test_edits]
+  while {[gets $stream line] >= 0} {
+    if {[lindex $line 0] eq "inst"} {
+      incr test_cells
+    }
+  }
+  close $stream
+  utl::info FLW 67 "test mode hold: $test_cells cells to add"
+}
+
 set saved 0
 # Only cells that repair adds or resizes may move. Their nets, and every net
 # whose pins changed, lose their wires and are routed again. Every other net
@@ -195,7 +229,7 @@ set saved 0
 # markers after that, but each pass still visits every gcell of the die.
 if {$::env(ECO_ROUNDS) == 0} {
   utl::info FLW 23 "ECO_ROUNDS is 0: the routed database goes on unrepaired"
-} elseif {$setup < 0 || $hold < 0} {
+} elseif {$setup < 0 || $hold < 0 || $test_cells > 0} {
   set block [ord::get_db_block]
   set before {}
   foreach inst [$block getInsts] {
@@ -209,6 +243,9 @@ if {$::env(ECO_ROUNDS) == 0} {
   set routed_before  [routed_nets]
 
   global_route -start_incremental
+  if {$test_cells > 0} {
+    eco_edits::replay $block $test_edits
+  }
   clock_gate_enable::run 20.0 4
   repair_timing -setup -setup_margin 5 -repair_tns 100
   repair_timing -hold -hold_margin 5 -max_buffer_percent 5
