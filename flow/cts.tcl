@@ -135,6 +135,12 @@ proc cluster_sinks {sinks count} {
   return $members
 }
 
+proc part_extent {sinks} {
+  set xs [lsort -real [lmap sink $sinks {lindex $sink 1}]]
+  set ys [lsort -real [lmap sink $sinks {lindex $sink 2}]]
+  return [expr {max([lindex $xs end] - [lindex $xs 0], [lindex $ys end] - [lindex $ys 0])}]
+}
+
 proc centre_of {sinks} {
   set sum_x 0.0
   set sum_y 0.0
@@ -172,17 +178,23 @@ foreach gate $gates {
   set count [expr {max(min(int(ceil($width / $span)), max(1, [llength $sinks] / $min_cluster)),
                        int(ceil(double([llength $sinks]) / $max_load)))}]
   set parts [expr {$count > 1 ? [cluster_sinks $sinks $count] : [list $sinks]}]
-  # The clustering can leave a part above the load cap; such a part is
-  # split again.
+  # The clustering can leave a part above the load cap, or wider than the
+  # span; such a part is split again. Parts up to 80 um wide were left in
+  # the fifth pass, and all 179 register clock pins over the 60 ps clock
+  # slew limit at TT on its routed block sat behind the 17 gates that drove
+  # them (61 to 91 ps).
   set capped {}
   while {[llength $parts]} {
     set part  [lindex $parts 0]
     set parts [lrange $parts 1 end]
     set size  [llength $part]
-    if {$size > $max_load && $size > 1} {
-      set split [cluster_sinks $part [expr {int(ceil(double($size) / $max_load))}]]
+    set extent [part_extent $part]
+    if {($size > $max_load || $extent > $span) && $size > 1} {
+      set split [cluster_sinks $part [expr {max(int(ceil(double($size) / $max_load)), int(ceil($extent / $span)))}]]
       if {[llength $split] < 2} {
-        set sorted [lsort -real -index 1 $part]
+        set axis [expr {[lindex [lsort -real -index 1 $part] end 1] - [lindex [lsort -real -index 1 $part] 0 1] >=
+                        [lindex [lsort -real -index 2 $part] end 2] - [lindex [lsort -real -index 2 $part] 0 2] ? 1 : 2}]
+        set sorted [lsort -real -index $axis $part]
         set split [list [lrange $sorted 0 [expr {$size / 2 - 1}]] [lrange $sorted [expr {$size / 2}] end]]
       }
       set parts [concat $parts $split]
