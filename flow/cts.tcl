@@ -99,9 +99,17 @@ utl::info FLW 5 "group clock drivers: $side_count functional loads moved behind 
 # goes to its cluster's centre. A gate then drives its registers without a
 # tree of its own: a subtree below a gate took three buffer levels (some
 # 106 ps) on the latest path of the trial trees.
+# A gate drives at most 12 registers. At 24, gates of 12 to 24 compact
+# registers read 52 to 60 ps of clock slew at TT on the placement
+# estimate, and extraction added up to 13 ps (179 pins over the 60 ps
+# limit on the fifth pass's routed block). On the same placed database,
+# 12 gave 7 register clock pins over 45 ps (at most 48.2) against 597,
+# 1,468 clones against 682 (+297 um2 at the tree stage), and a tree of
+# 384.7 to 422.0 ps against 394.3 to 442.4 ps at the estimate; 16 gave
+# 395.4 to 450.9 ps.
 set span        [expr {30 * $dbu}]
 set min_cluster 8
-set max_load    [expr {[info exists ::env(MAX_GATE_LOAD)] ? $::env(MAX_GATE_LOAD) : 24}]
+set max_load    [expr {[info exists ::env(MAX_GATE_LOAD)] ? $::env(MAX_GATE_LOAD) : 12}]
 
 proc cluster_sinks {sinks count} {
   set axis [expr {[lindex [lsort -real -index 1 $sinks] end 1] - [lindex [lsort -real -index 1 $sinks] 0 1] >=
@@ -206,8 +214,13 @@ foreach gate $gates {
 
   set index 0
   foreach part $parts {
-    # The gate's drive follows its load: ICGx4 above 12 registers.
-    set master [[ord::get_db] findMaster [expr {[llength $part] > 12 ? "ICGx4_ASAP7_75t_SL" : "ICGx2_ASAP7_75t_SL"}]]
+    # The gate's drive follows its load: ICGx4 above 6 registers, ICGx5
+    # above 12 (a higher MAX_GATE_LOAD only). ICGx8DC drives twice as hard
+    # as ICGx4, but its clock pin loads 6.4 fF against 2.35, and with it
+    # above 14 registers the tree reached 464 ps on the estimate.
+    set size [llength $part]
+    set master [[ord::get_db] findMaster [expr {$size > 12 ? "ICGx5_ASAP7_75t_SL" :
+                                                $size > 6  ? "ICGx4_ASAP7_75t_SL" : "ICGx2_ASAP7_75t_SL"}]]
     set driver $gate
     if {$index > 0} {
       set driver [odb::dbInst_create $block $master "[$gate getName]_clone_$index"]
