@@ -49,47 +49,60 @@ utl::info FLW 1 [format "%d test clock cells at (%.1f, %.1f) um" $index \
 # into group 2 at sign-off in full_03. The functional loads move to a net
 # of their own behind a buffer, so the group clock's inverter drives the
 # group buffer alone; the new net is free for repair.
+# The shift enable gate's controller input is kept the same way: its INVx1
+# stood by a gate at the west edge, 190 um from the enable gate, and read
+# 490 ps of slew at SS at sign-off in full_05. Every signal input of the
+# group buffers and the enable gate is treated so, save the static
+# test_mode net, which has repeaters of its own below.
 set side_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set side_count 0
 foreach inst [$block getInsts] {
-  if {![string match u_test_clocks.u_group_buffer* [$inst getName]]} {
+  if {![string match u_test_clocks.u_group_buffer* [$inst getName]] &&
+      [$inst getName] ne "u_test_clocks.u_se_gate"} {
     continue
   }
-  set net [[$inst findITerm A] getNet]
-  lassign [$inst getLocation] x y
-  set height [[$inst getMaster] getHeight]
-  set side {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      [$iterm getInst] setLocation $x [expr {$y - 4 * $height}]
-      [$iterm getInst] setPlacementStatus PLACED
-    } elseif {[$iterm isInputSignal] && [$iterm getInst] ne $inst} {
-      lappend side $iterm
+  foreach input [$inst getITerms] {
+    set net [$input getNet]
+    if {![$input isInputSignal] || $net eq "NULL" || [$net getSigType] eq "CLOCK" ||
+        [string match *_buffered* [$net getName]]} {
+      continue
     }
+    set pin [[$input getMTerm] getName]
+    lassign [$inst getLocation] x y
+    set height [[$inst getMaster] getHeight]
+    set side {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        [$iterm getInst] setLocation $x [expr {$y - 4 * $height}]
+        [$iterm getInst] setPlacementStatus PLACED
+      } elseif {[$iterm isInputSignal] && [$iterm getInst] ne $inst} {
+        lappend side $iterm
+      }
+    }
+    if {![llength $side]} {
+      continue
+    }
+    set kept [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    set buffer [odb::dbInst_create $block $side_master [$inst getName]_${pin}_side]
+    set output [odb::dbNet_create $block [$inst getName]_${pin}_side_net]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation $x [expr {$y - 5 * $height}]
+    $buffer setPlacementStatus PLACED
+    foreach iterm $side {
+      set load [$iterm getInst]
+      set load_kept [$load isDoNotTouch]
+      $load setDoNotTouch 0
+      $iterm disconnect
+      $iterm connect $output
+      $load setDoNotTouch $load_kept
+    }
+    $net setDoNotTouch $kept
+    incr side_count [llength $side]
   }
-  if {![llength $side]} {
-    continue
-  }
-  set kept [$net isDoNotTouch]
-  $net setDoNotTouch 0
-  set buffer [odb::dbInst_create $block $side_master [$inst getName]_side]
-  set output [odb::dbNet_create $block [$inst getName]_side_net]
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $output
-  $buffer setLocation $x [expr {$y - 5 * $height}]
-  $buffer setPlacementStatus PLACED
-  foreach iterm $side {
-    set load [$iterm getInst]
-    set load_kept [$load isDoNotTouch]
-    $load setDoNotTouch 0
-    $iterm disconnect
-    $iterm connect $output
-    $load setDoNotTouch $load_kept
-  }
-  $net setDoNotTouch $kept
-  incr side_count [llength $side]
 }
-utl::info FLW 5 "group clock drivers: $side_count functional loads moved behind their own buffers"
+utl::info FLW 5 "group clock and enable gate drivers: $side_count functional loads moved behind their own buffers"
 
 # ---------------------------------------------------------------- clock gates
 # A gate placed by timing alone can sit far from its registers, and one
