@@ -13,6 +13,7 @@ set ::clock_tree_built 1
 # the repair would chase hold misses that do not exist.
 read_constraints constraints/shift.sdc {fast}
 read_sdc constraints/test_enable.sdc
+source [file join [file dirname [info script]] shift_gates.tcl]
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 

@@ -37,6 +37,9 @@ set corner $::env(TEST_HOLD_CORNER)
 set ::clock_tree_built 1
 read_constraints constraints/$mode.sdc $corner
 read_sdc constraints/test_enable.sdc
+if {$mode eq "shift"} {
+  source [file join [file dirname [info script]] shift_gates.tcl]
+}
 source [file join [file dirname [info script]] keep_test_clocks.tcl]
 # Nets added by an earlier session have no parasitics in the file and
 # count as bare pins; they are short. An empty TEST_HOLD_SPEF estimates
