@@ -19,7 +19,7 @@ needs to place, connect, time, supply and test the block.
 
 Some figures depend on the implementation run that produced the views.
 Each of them is given in a table whose source column names the run. The
-figures marked full_03 come from the third full pass on the final outline,
+figures marked full_05 come from the fifth full pass on the final outline,
 and those marked full_01 from the first, which was built on an earlier and
 smaller outline (383.40 x 97.47 um) and which no later run has replaced.
 
@@ -158,15 +158,15 @@ The next table gives the clock figures of the latest sign-off run.
 ====================================== ======= ================================ ========================
 Figure                                 Corner  Value                            Source
 ====================================== ======= ================================ ========================
-``core_clk`` arrival at registers      SS      354.0 to 420.8 ps, mean 376.1    full_03 sign-off run
-``core_clk`` skew over four groups     SS      66.8 ps                          full_03 sign-off run
-Mean arrival at port registers         SS      349.0 ps                         full_03 sign-off run
-Mean arrival at port registers         TT      277.0 ps                         full_03 sign-off run
-Mean arrival at port registers         FF      237.2 ps                         full_03 sign-off run
-Model clock tree path, ``core_clk``    SS      306.5 ps min, 386.7 ps max       full_03 views
-Model clock tree path, ``core_clk``    TT      243.9 ps min, 314.2 ps max       full_03 views
-Model clock tree path, ``core_clk``    FF      206.3 ps min, 275.8 ps max       full_03 views
-Model clock tree path, ``test_clk``    SS      108.4 ps min, 117.8 ps max       full_03 views
+``core_clk`` arrival at registers      SS      370.8 to 423.1 ps, mean 392.8    full_05 sign-off run
+``core_clk`` skew over four groups     SS      52.3 ps                          full_05 sign-off run
+Mean arrival at port registers         SS      364.5 ps                         full_05 sign-off run
+Mean arrival at port registers         TT      288.4 ps                         full_05 sign-off run
+Mean arrival at port registers         FF      246.8 ps                         full_05 sign-off run
+Model clock tree path, ``core_clk``    SS      323.0 ps min, 388.9 ps max       full_05 views
+Model clock tree path, ``core_clk``    TT      257.3 ps min, 312.8 ps max       full_05 views
+Model clock tree path, ``core_clk``    FF      219.1 ps min, 272.3 ps max       full_05 views
+Model clock tree path, ``test_clk``    SS      104.2 ps min, 109.6 ps max       full_05 views
 ====================================== ======= ================================ ========================
 
 The arrivals at registers are late figures with the 5% derate, from
@@ -174,25 +174,26 @@ The arrivals at registers are late figures with the 5% derate, from
 bound. The model figures are rising edges without derate.
 
 The port slack after the tree, in the functional mode, is given below
-(5_1_grt of full_03, placement parasitics, clock wires at M5). Setup is at
+(5_1_grt of full_05, placement parasitics, clock wires at M5). Setup is at
 SS and hold at FF. The last row is the sign-off run's worst over every mode
 and corner.
 
 ============================== ============== ============== ========================
 Ports                          Setup (ps)     Hold (ps)      Source
 ============================== ============== ============== ========================
-``in_data``                    +152.6         +39.0          full_03 5_1_grt
-``in_valid``                   +182.6         +46.9          full_03 5_1_grt
-``out_ready``                  +45.8          +45.2          full_03 5_1_grt
-``in_ready``                   +151.5         +151.0         full_03 5_1_grt
-``out_data``                   +155.3         +114.3         full_03 5_1_grt
-``out_valid``                  +195.0         +137.1         full_03 5_1_grt
-Whole block, every mode        -2.3           -48.6          full_03 sign-off run
+``in_data``                    +198.4         +21.6          full_05 5_1_grt
+``in_valid``                   +241.4         +25.6          full_05 5_1_grt
+``out_ready``                  +67.3          +23.4          full_05 5_1_grt
+``in_ready``                   +163.6         +160.9         full_05 5_1_grt
+``out_data``                   +173.9         +99.0          full_05 5_1_grt
+``out_valid``                  +261.8         +97.4          full_05 5_1_grt
+Whole block, every mode        +19.7          -31.4          full_05 sign-off run
 ============================== ============== ============== ========================
 
-The block's worst setup slack is in the functional mode at SS, after one
-ECO round, and its worst hold slack in the capture mode at SS, where hold
-is repaired on placement parasitics only. Both are open.
+The block's worst setup slack is in the functional mode at SS and passes.
+Its worst hold slack is in the shift mode at FF, on scan inputs between
+registers of two clock gates, which the flow's shift sessions did not time
+in full_05 (see the run record); it is open. Func and capture hold pass.
 
 4.2 Resets
 ----------
@@ -371,21 +372,24 @@ The table gives the power and drop of the latest sign-off run.
 ================================ ========================================= ========================
 Figure                           Value                                     Source
 ================================ ========================================= ========================
-Power at the workload, SS        54.51 mW                                  full_03 sign-off run
+Power at the workload, SS        54.53 mW                                  full_05 sign-off run
 of which SRAMs                   31.92 mW                                  full_01 sign-off run B
 of which clock tree              6.68 mW                                   full_01 sign-off run B
 of which leakage                 2.85 mW                                   full_01 sign-off run B
-Power in shift                   20.86 mW                                  full_03, scripts/shift_ir.sh
-Drop at the workload, ``VDD``    2.62% (16.5 mV)                           full_03 sign-off run
-Drop at the workload, ``VSS``    2.26% (14.3 mV)                           full_03 sign-off run
-Drop in shift, ``VDD``           0.568% (3.58 mV), 0.710% at 1.25 times    full_03, scripts/shift_ir.sh
-Drop in shift, ``VSS``           0.402% (2.53 mV), 0.502% at 1.25 times    full_03, scripts/shift_ir.sh
+Power in shift                   20.67 mW                                  full_05, scripts/shift_ir.sh
+Drop at the workload, ``VDD``    2.18% (13.7 mV)                           full_05 sign-off run
+Drop at the workload, ``VSS``    2.16% (13.6 mV)                           full_05 sign-off run
+Drop in shift, ``VDD``           0.419% (2.64 mV), 0.524% at 1.25 times    full_05, scripts/shift_ir.sh
+Drop in shift, ``VSS``           0.363% (2.29 mV), 0.454% at 1.25 times    full_05, scripts/shift_ir.sh
 ================================ ========================================= ========================
 
-The full_03 drop on ``VDD`` exceeds the block's limit of 2.4% and leaves
-little of the 3% to the chip. Its worst point is at the cost unit's second
-rate SRAM (``u_cost.u_rate1.u_macro``, 299.7, 81.6 um), and it is open. The
-full_01 breakdown of the power is kept until a run reports it again.
+The full_05 drop is within the block's limit of 2.4% on both rails, so at
+1.25 times the load the block uses 2.72% of the 3% on ``VDD`` and 2.70% on
+``VSS``; the chip's bumps, package and grid share the remaining 0.28% and
+0.30%. The worst ``VDD`` point is at the cost unit's second rate SRAM
+(``u_cost.u_rate1.u_macro``, 299.7, 81.6 um); in full_03, with each
+``VDD`` bump over one strap of its net, it read 2.62%. The full_01
+breakdown of the power is kept until a run reports it again.
 
 7 Keep-outs and limits of the views
 ===================================

@@ -32,6 +32,13 @@ full_03   8faf3fc global rt. +20.3 0     +20.0 0        n/a     5,499     43,670
 full_03   8faf3fc routed     -6.1  -6.1  +8.8  0        9       5,499     43,670 um2 19,931 um2
 full_03   15d3c82 ECO        -2.3  -2.3  +8.6  0        0       5,499     43,670 um2 19,931 um2
 full_03   15d3c82 sign-off   -2.3  -2.3  -48.6 0        4       5,499     43,670 um2 19,931 um2
+full_04   839702e clock tree +29.5 0     +18.7 n/a      n/a     3,592     43,670 um2 19,466 um2
+full_05   3fa066e clock tree +30.1 0     +19.7 n/a      n/a     6,469     43,670 um2 19,685 um2
+full_05   3fa066e global rt. +30.1 0     +20.0 0        n/a     6,558     43,670 um2 19,695 um2
+full_05   3fa066e routed     +19.7 0     +9.9  0        0       6,558     43,670 um2 19,695 um2
+full_05   c4eafc4 ECO        +19.7 0     +11.7 0        0       6,561     43,670 um2 19,695 um2
+full_06   8ba3fb3 clock tree +30.2 0     +19.8 n/a      n/a     6,014     43,670 um2 19,969 um2
+full_06   8ba3fb3 global rt. +29.9 0     +18.8 0        n/a     6,159     43,670 um2 19,983 um2
 ========= ======= ========== ===== ===== ===== ======== ======= ========= ========== ==========
 
 Records: synth_01 (``synth_01.rst``), place_01 (``place_01.rst``), cts_01
