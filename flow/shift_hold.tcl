@@ -20,8 +20,13 @@ estimate_parasitics -placement
 source [file join [file dirname [info script]] keep_test_clocks.tcl]
 
 # Extracted routing read 44 ps less hold at FF than the placement estimate
-# in the third full pass.
-repair_timing -hold -hold_margin 45 -max_buffer_percent 10
+# in the third full pass, on the paths this stage then timed. With the
+# gated registers timed (shift_gates.tcl), 19,514 scan inputs of full_07
+# lay below a 45 ps margin (worst -16.8 ps, TNS -519 ps), some 40,000
+# buffers' worth, past the buffer limit and the outline. This stage keeps
+# 10 ps, and the ECO stage repairs shift hold again at FF and SS on the
+# extracted routed block.
+repair_timing -hold -hold_margin 10 -max_buffer_percent 10
 detailed_placement
 check_placement -verbose
 
