@@ -55,7 +55,10 @@ set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
 set count 0
 if {$hold < $::env(TEST_HOLD_MARGIN)} {
   set cells_before [llength [$block getInsts]]
-  repair_timing -hold -hold_margin $::env(TEST_HOLD_MARGIN) -max_buffer_percent 4
+  # With gated registers timed in shift, a routed block may hold some
+  # thousands of scan inputs under the margin (1,456 at the tree stage of
+  # full_07); the cap stops a runaway repair, not a normal one.
+  repair_timing -hold -hold_margin $::env(TEST_HOLD_MARGIN) -max_buffer_percent 8
   set count [expr {[llength [$block getInsts]] - $cells_before}]
 }
 set after [expr {[sta::worst_slack_cmd min] * 1e12}]
