@@ -323,7 +323,10 @@ the centre of the band below the macro row. Each mux output is the root of
 one group's tree. Before the trees are built, each of the 147 clock gates
 is placed at the centre of its registers. A gate whose registers spread
 over more than 30 um is cloned by location, one clone for each further
-cluster of its registers, and the clones are logically the same gate. The
+cluster of its registers, and the clones are logically the same gate. From
+full_07 on, no cluster is wider than 30 um or holds more than 12 registers
+(ICGx2 up to 6, ICGx4 above), so that the gate's output meets the 60 ps
+clock slew limit at TT; full_05 allowed 24 and left 17 wider clusters. The
 subtrees of all gates are balanced against each other to 60 ps at clock
 tree synthesis, so that the move from estimated to extracted parasitics
 leaves the routed block within the 80 ps limit. Skew is measured on the
@@ -343,7 +346,8 @@ routed with double spacing on M4 to M7. In shift and capture, each group
 clock leaves the controller through an inverter and the group buffer; the
 controller logic that also reads the group's phase register hangs on a
 buffer of its own, so that the group clock's inverter drives the group
-buffer alone and the four group clocks see the same edge.
+buffer alone and the four group clocks see the same edge. The shift enable
+gate's controller input is driven the same way, beside the gate.
 
 The static test nets ``test_mode`` and ``scan_en`` are buffered as trees
 with repeaters, like any other net, because the slew limit applies to them
@@ -486,6 +490,9 @@ unbuffered static test net, the ``VSS`` drop and the outline, and the
 revised floorplan and flow of sections 8 and 9 take them up. The clock gate
 enable setup misses of route_01 did not recur there (+5.0 ps at SS at
 global routing), and the ECO stage answers them in the flow, with a later
-clock at those gates, should they return. A later RTL change needs a reason
+clock at those gates, should they return. The later passes up to full_05,
+whose sign-off run leaves shift hold, the slew at one test net and clock
+slew open, found their causes in the flow as well, and the RTL stays as
+frozen. A later RTL change needs a reason
 from a report, a review or a failing test, named in its commit, and is
 listed here with that reason.

@@ -298,7 +298,16 @@ At sign-off every port path meets setup and hold in every mode and corner;
 the worst hold in func is ``in_data[85]`` at FF, +7.8 ps.
 
 The hand-off set of this run was gathered by ``scripts/handoff.sh`` into
-build/handoff with its manifest (run full_05).
+build/handoff with its manifest (run full_05; the manifest's commit field
+names the checkout at gathering, ac162c2 with this record still
+uncommitted, not the flow commits of the run) and checked with ``make
+check-handoff``, one session a corner:
+
+::
+
+  HANDOFF CHECK slow: 48 passed, 0 failed
+  HANDOFF CHECK typical: 20 passed, 0 failed
+  HANDOFF CHECK fast: 20 passed, 0 failed
 
 8 Causes of the remaining classes and the next pass
 ===================================================

@@ -24,9 +24,11 @@ rows that now pass and were removed). Setup in every mode, hold in func and
 capture, the static IR drop, routing, DRC and every own check pass. Three
 classes remain: shift hold on scan inputs inside a group (-31.4 ps at FF),
 the slew on one kept test net (0.49 ns at SS) and clock slew at the
-registers of 17 wide clock gates (91.1 ps at TT). The flow carries a fix for
-the last two since commits 8ba3fb3 and ac162c2, which have run to global
-routing only (full_06, full_07).
+registers of 17 wide clock gates (91.1 ps at TT). Each has its cause
+found and a fix in the flow (commits 8ba3fb3, ac162c2 and f75193b: the
+flow's shift sessions had left every register behind a clock gate
+untimed). The seventh pass (full_07, runs/full_07.rst) carries all three
+and has not reached sign-off.
 
 ## Targets and results
 
@@ -78,14 +80,18 @@ Closed:
   5).
 - Hand-off set: `make views` and `make handoff` (GDS, LEF, Liberty at SS,
   TT and FF, netlists, SPEF, SDC by mode, manifest) with its own check,
-  which fails on damaged copies (scripts/fault_handoff.sh).
+  which fails on damaged copies (scripts/fault_handoff.sh). On the full_05
+  set the check passes at SS, TT and FF (48, 20 and 20 items).
 
 Open (signoff/pending, full_05 sign-off run):
 - Hold in shift: -31.4 ps at FF on 118 scan inputs, -23.3 ps at TT, -11.7
-  ps at SS, between flops of two clock gates in one group. The ECO stage's
-  shift session at FF read +36.1 ps on the same routed block, and why the
-  flow's sessions and sign-off differ on these paths is not yet found. This
-  is the third pass that misses shift hold (full_01, full_03, full_05).
+  ps at SS, between flops of two clock gates in one group. This is the
+  third pass that misses shift hold (full_01, full_03, full_05), all for
+  one cause found after full_05: the flow's shift sessions held every clock
+  gate's SE at 1, and OpenSTA then passes no clock edge through the gate,
+  so gated registers were neither timed nor repaired in shift (the ECO
+  read +36.1 ps where sign-off read -31.4). Fixed in the flow since
+  f75193b (flow/shift_gates.tcl); in full_07, not yet at sign-off.
 - Slew 0.490 ns at SS on the enable gate's controller input, driven over
   190 um on a net kept from repair, and ten clock gate SE pins up to 0.334
   ns. Fixed in the flow since ac162c2 (driver moved, SE slew margin 20%);
