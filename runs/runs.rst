@@ -37,11 +37,18 @@ full_05   3fa066e clock tree +30.1 0     +19.7 n/a      n/a     6,469     43,670
 full_05   3fa066e global rt. +30.1 0     +20.0 0        n/a     6,558     43,670 um2 19,695 um2
 full_05   3fa066e routed     +19.7 0     +9.9  0        0       6,558     43,670 um2 19,695 um2
 full_05   c4eafc4 ECO        +19.7 0     +11.7 0        0       6,561     43,670 um2 19,695 um2
+full_05   c4eafc4 sign-off   +19.7 0     -31.4 0        0       6,561     43,670 um2 19,695 um2
 full_06   8ba3fb3 clock tree +30.2 0     +19.8 n/a      n/a     6,014     43,670 um2 19,969 um2
 full_06   8ba3fb3 global rt. +29.9 0     +18.8 0        n/a     6,159     43,670 um2 19,983 um2
+full_07   847d157 clock tree +30.3 0     +19.8 n/a      n/a     5,320     43,670 um2 19,926 um2
+full_07   847d157 global rt. +8.2  0     +17.4 0        n/a     5,512     43,670 um2 19,941 um2
 ========= ======= ========== ===== ===== ===== ======== ======= ========= ========== ==========
 
-Records: synth_01 (``synth_01.rst``), place_01 (``place_01.rst``), cts_01
+Records: full_07 (``full_07.rst``, the seventh pass with the gated
+registers timed in shift, not yet past routing), full_05 (``full_05.rst``,
+the fifth pass through its whole sign-off run, which also gives full_06
+to global routing and the stopped full_04, whose row is after the tree's
+functional repair only), synth_01 (``synth_01.rst``), place_01 (``place_01.rst``), cts_01
 (``cts_01.rst``, which covers place_02 too), route_01 (``route_01.rst``),
 full_03 (``full_03.rst``, the third full pass with the shortened tree, whose
 routed and ECO rows are read from extracted parasitics in both corners in

@@ -101,6 +101,11 @@ Open (signoff/pending, full_05 sign-off run):
   flow since 8ba3fb3 (gates cut to 30 um and 12 registers): on full_06 at
   global routing, 7 pins over 45 ps and none over 60 on the placement
   estimate; not yet routed.
+- full_07 (flow 847d157, runs/full_07.rst) carries the three fixes: tree
+  of 384.7 to 422.0 ps on the M5 estimate, 1,557 shift hold buffers at the
+  tree stage with the gated registers timed, no overflow at global routing
+  with +8.2 ps setup and +17.4 ps hold. Detailed routing was running at
+  this stop; the ECO stage, views and sign-off run come next.
 - Release 1.0 waits for a pass without these.
 
 ## Use
