@@ -71,17 +71,39 @@ reached +30.1 ps; its hold repair (192 buffers) and the legalisation after
 it (a cell moved up to 20.2 um) then left +8.2 ps, against +29.9 ps in
 full_06 at the same stage.
 
-3 Detailed routing and what is open
-===================================
+3 Routed block
+==============
 
-Detailed routing started at eight threads from 5_1_grt in the pass's own
-working tree, and was in its second iteration (31,217 violations after the
-first, then 10,090 at 80% of the second) when this record was written. The
-pass stops there for now: the ECO stage, fill, the final views and the
-whole sign-off run follow from the routed database in the next run, which
-also reads the routed block's clock slew at TT and shift hold at FF and SS
-with the gated registers timed, the two figures this pass exists to show.
+Detailed routing ran at eight threads from 5_1_grt in the pass's own
+working tree in 1 h 0 min with a peak of 36.1 GB; its violations fell
+31,217, 4,643, 3,345, 80, 11, 6, 6 and 0. The routed database was then
+extracted in a session of its own (flow/extract.tcl, as the ECO stage
+does) and read by three analysis sessions outside the flow, one corner
+each, before any ECO:
 
-Open: everything after detailed routing; the setup slack left by global
-route's hold repair (+8.2 ps against the 30 ps margin), which the ECO
-stage's setup repair answers on the extracted block if it is short.
+================================== ==========================================
+Figure (routed, extracted)         full_07 (full_05 on its routed block)
+================================== ==========================================
+Register clock pins over 60 ps of  0 of 14,126 (179, up to 91.1 ps)
+clock slew at TT
+Skew, ``scripts/clock_skew.tcl``   59.1 ps (52.3 ps)
+Insertion delay at SS              359.3 to 418.4 ps, latest an SRAM clock
+                                   pin of ``u_source`` (370.9 to 423.1 ps)
+Shift hold at FF, gated registers  -3.9 ps, TNS -8.0 ps, 5 endpoints under 0
+timed (flow/shift_gates.tcl)       and 193 under the ECO's 10 ps margin
+                                   (sign-off read -31.4 ps on full_05)
+================================== ==========================================
+
+So the clock slew class is cured at its cause on the routed block, and the
+shift hold left for the ECO stage's test mode sessions is a few ps on a few
+hundred scan inputs, well inside their buffer cap.
+
+4 Open
+======
+
+The ECO stage, fill, final views and the whole sign-off run of this pass
+did not run in this working session; they follow from the routed database.
+Also open: the setup slack left by global route's hold repair (+8.2 ps
+against the 30 ps margin), which the ECO stage's setup repair answers on
+the extracted block if it is short; functional setup and hold on the
+routed block were not read here.

@@ -104,8 +104,11 @@ Open (signoff/pending, full_05 sign-off run):
 - full_07 (flow 847d157, runs/full_07.rst) carries the three fixes: tree
   of 384.7 to 422.0 ps on the M5 estimate, 1,557 shift hold buffers at the
   tree stage with the gated registers timed, no overflow at global routing
-  with +8.2 ps setup and +17.4 ps hold. Detailed routing was running at
-  this stop; the ECO stage, views and sign-off run come next.
+  with +8.2 ps setup and +17.4 ps hold; routed without a violation. On
+  its extracted routed block, before the ECO stage: no register clock pin
+  over 60 ps at TT (179 in full_05), skew 59.1 ps, insertion 359.3 to
+  418.4 ps, shift hold -3.9 ps at FF on 5 scan inputs with the gated
+  registers timed. The ECO stage, views and sign-off run come next.
 - Release 1.0 waits for a pass without these.
 
 ## Use
