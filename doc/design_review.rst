@@ -64,17 +64,17 @@ DR7   An empty candidate mask gave no record   medium A block with no enabled ca
 DR8   Random fill set the scanned SRAM enable  medium The SRAM wrappers hold ``ce_in`` and      Shift IR script ``scripts/shift_ir.sh`` on
       drivers, so the macros ran in shift, and        ``we_in`` low in shift. The command's     the final netlist, and the sign-off power
       the command's extra macro power counted         ``macro_mw`` is the difference to 4 mW.   and IR checks, in full_01 sign-off run B
-      7 mW for 4.                                                                               and full_05.
+      7 mW for 4.                                                                               and full_07.
 DR9   The count left out scan inverters and    medium Flops map to ``DFFHQN``, placed instances Run records synth_01 and place_01, the
       SRAM hold buffers and counted taps, and         exclude taps and fill, and the outline    floorplan check
       the outline gave 44.6% utilization.             follows whole rows. DR12 replaces the 48% ``scripts/check_floorplan.tcl`` in CI, and
                                                       of the first synthesis.                   the utilization check
-                                                                                                ``scripts/check_cells.tcl`` in full_05.
+                                                                                                ``scripts/check_cells.tcl`` in full_07.
 DR10  Outputs against the first pass's         medium The case does not hold, because the port  Insertion delay by group from
       insertion delay of 534 to 681 ps.               budgets count from the mean clock arrival ``scripts/clock_skew.tcl`` on the routed
       Counted from the ideal edge, an output          at the port registers. The real gap was   block, and ``out_*`` and ``in_ready``
       launched about 600 ps late misses its           an unbounded insertion delay that the     slack at SS after the tree and at
-      377 ps budget by about 180 ps.                  chip must match at the neighbours. It is  sign-off, in full_05. The models' clock
+      377 ps budget by about 180 ps.                  chip must match at the neighbours. It is  sign-off, in full_05 (after the tree) and full_07 (routed and sign-off). The models' clock
                                                       now at most 450 ps at SS at any register, latency is in "Mealybug-IMD ime_array
                                                       and the timing models carry it.           integration", section 4.1.
 DR11  Shift to capture with the scan enable    high   Already handled in the design (case R1).  Test clock check
@@ -82,17 +82,17 @@ DR11  Shift to capture with the scan enable    high   Already handled in the des
       one gate. Groups 2 and 3 take their last        takes its enable from the controller      enable planted on the pin, in CI, and the
       shift edge with the enable already low,         register ``test_se``, which changes only  scan shift simulation across both
       or every group pulses once more with it         in the dead period. The plan's text is    ``test_se`` changes in full_01 sign-off
-      low.                                            corrected.                                run B and full_05.
+      low.                                            corrected.                                run B and full_07.
 DR12  Outline sized from the first pass's      medium The core is sized for the final design of The floorplan and the final utilization
       growth from synthesis to the final              the revised flow, hold repair at global   from ``scripts/check_cells.tcl`` in the
-      design, of which hold buffers were about        routing included, to fill 47% to 48%. It  full_05 run record, and the die area
-      40%. The revised tree removes most of           is 382 rows, 42,551 um2, in a die of      against its goal in the full_05 sign-off
+      design, of which hold buffers were about        routing included, to fill 47% to 48%. It  full_07 run record, and the die area
+      40%. The revised tree removes most of           is 382 rows, 42,551 um2, in a die of      against its goal in the full_07 sign-off
       them, so the final design would fill            43,670 um2 within the 43,700 um2 goal.    run.
       only about 45.5% of the core.
 DR13  Tree balanced to the 80 ps sign-off      medium The subtrees are balanced to 60 ps at     Skew from ``scripts/clock_skew.tcl`` after
       limit on estimated parasitics. The first        clock tree synthesis, and skew is         the tree, on the extracted routed database
       pass lost about 19 ps from global               measured on the extracted routed database before the ECO stage and at sign-off, in
-      routing to extraction, which would leave        before the ECO stage.                     the full_05 run record.
+      routing to extraction, which would leave        before the ECO stage.                     the full_07 run record.
       the routed block near 99 ps, and the ECO
       stage cannot rebalance subtrees.
 R1    Shift runs at 200 MHz and the tester     high   Shift enable of every scan flop, clock    Test clock check
@@ -125,4 +125,5 @@ bump checkerboard could not be judged without a layout. The first full pass
 has since measured both. Its skew of 146.6 ps led to DR13 and the revised
 tree. Its ``VSS`` drop of 2.46% against 2.4% passed on the final outline in
 full_03 (2.26%). The ``VDD`` drop, 2.62% there, passed in full_05 (2.18%,
-``VSS`` 2.16%) once each bump pad covered two M9 straps of its net.
+``VSS`` 2.16%) once each bump pad covered two M9 straps of its net, and in
+full_07 (2.213%, ``VSS`` 2.257%).

@@ -19,8 +19,9 @@ needs to place, connect, time, supply and test the block.
 
 Some figures depend on the implementation run that produced the views.
 Each of them is given in a table whose source column names the run. The
-figures marked full_05 come from the fifth full pass on the final outline,
-and those marked full_01 from the first, which was built on an earlier and
+figures marked full_07 come from the seventh full pass on the final outline,
+whose sign-off run passed every item, those marked full_05 from the fifth
+on the same outline and placement, and those marked full_01 from the first, which was built on an earlier and
 smaller outline (383.40 x 97.47 um) and which no later run has replaced.
 
 2 Views
@@ -158,25 +159,26 @@ The next table gives the clock figures of the latest sign-off run.
 ====================================== ======= ================================ ========================
 Figure                                 Corner  Value                            Source
 ====================================== ======= ================================ ========================
-``core_clk`` arrival at registers      SS      370.8 to 423.1 ps, mean 392.8    full_05 sign-off run
-``core_clk`` skew over four groups     SS      52.3 ps                          full_05 sign-off run
-Mean arrival at port registers         SS      364.5 ps                         full_05 sign-off run
-Mean arrival at port registers         TT      288.4 ps                         full_05 sign-off run
-Mean arrival at port registers         FF      246.8 ps                         full_05 sign-off run
-Model clock tree path, ``core_clk``    SS      323.0 ps min, 388.9 ps max       full_05 views
-Model clock tree path, ``core_clk``    TT      257.3 ps min, 312.8 ps max       full_05 views
-Model clock tree path, ``core_clk``    FF      219.1 ps min, 272.3 ps max       full_05 views
-Model clock tree path, ``test_clk``    SS      104.2 ps min, 109.6 ps max       full_05 views
+``core_clk`` arrival at registers      SS      359.8 to 418.9 ps, mean 382.2    full_07 sign-off run
+``core_clk`` skew over four groups     SS      59.1 ps                          full_07 sign-off run
+Mean arrival at port registers         SS      354.9 ps                         full_07 sign-off run
+Mean arrival at port registers         TT      281.3 ps                         full_07 sign-off run
+Mean arrival at port registers         FF      241.3 ps                         full_07 sign-off run
+Model clock tree path, ``core_clk``    SS      313.7 ps min, 384.9 ps max       full_07 views
+Model clock tree path, ``core_clk``    TT      248.3 ps min, 322.0 ps max       full_07 views
+Model clock tree path, ``core_clk``    FF      211.5 ps min, 288.5 ps max       full_07 views
+Model clock tree path, ``test_clk``    SS      100.3 ps min, 105.4 ps max       full_07 views
 ====================================== ======= ================================ ========================
 
 The arrivals at registers are late figures with the 5% derate, from
 ``scripts/clock_skew.tcl`` on the final SPEF, and stay within the 450 ps
 bound. The model figures are rising edges without derate.
 
-The port slack after the tree, in the functional mode, is given below
-(5_1_grt of full_05, placement parasitics, clock wires at M5). Setup is at
-SS and hold at FF. The last row is the sign-off run's worst over every mode
-and corner.
+The port slack in the functional mode is given below: after the tree
+(5_1_grt of full_05, placement parasitics, clock wires at M5; full_07's
+global route was not read by port) and at sign-off (full_07, final
+extraction). Setup is at SS and hold at FF. The last row is the sign-off
+run's worst over every mode and corner.
 
 ============================== ============== ============== ========================
 Ports                          Setup (ps)     Hold (ps)      Source
@@ -187,13 +189,19 @@ Ports                          Setup (ps)     Hold (ps)      Source
 ``in_ready``                   +163.6         +160.9         full_05 5_1_grt
 ``out_data``                   +173.9         +99.0          full_05 5_1_grt
 ``out_valid``                  +261.8         +97.4          full_05 5_1_grt
-Whole block, every mode        +19.7          -31.4          full_05 sign-off run
+``in_data``                    +207.4         +14.7          full_07 sign-off run
+``in_valid``                   +243.3         +30.3          full_07 sign-off run
+``out_ready``                  +49.5          +25.3          full_07 sign-off run
+``in_ready``                   +147.8         +154.9         full_07 sign-off run
+``out_data``                   +211.2         +76.8          full_07 sign-off run
+``out_valid``                  +260.4         +105.9         full_07 sign-off run
+Whole block, every mode        +15.6          +4.9           full_07 sign-off run
 ============================== ============== ============== ========================
 
-The block's worst setup slack is in the functional mode at SS and passes.
-Its worst hold slack is in the shift mode at FF, on scan inputs between
-registers of two clock gates, which the flow's shift sessions did not time
-in full_05 (see the run record); it is open. Func and capture hold pass.
+The block's worst setup slack is in the functional mode at SS; its worst
+hold slack is in the shift mode at FF, on a scan input between registers
+of two clock gates of one group. Both pass, as does every other mode and
+corner.
 
 4.2 Resets
 ----------
@@ -372,22 +380,23 @@ The table gives the power and drop of the latest sign-off run.
 ================================ ========================================= ========================
 Figure                           Value                                     Source
 ================================ ========================================= ========================
-Power at the workload, SS        54.53 mW                                  full_05 sign-off run
+Power at the workload, SS        57.71 mW                                  full_07 sign-off run
 of which SRAMs                   31.92 mW                                  full_01 sign-off run B
 of which clock tree              6.68 mW                                   full_01 sign-off run B
 of which leakage                 2.85 mW                                   full_01 sign-off run B
-Power in shift                   20.67 mW                                  full_05, scripts/shift_ir.sh
-Drop at the workload, ``VDD``    2.18% (13.7 mV)                           full_05 sign-off run
-Drop at the workload, ``VSS``    2.16% (13.6 mV)                           full_05 sign-off run
-Drop in shift, ``VDD``           0.419% (2.64 mV), 0.524% at 1.25 times    full_05, scripts/shift_ir.sh
-Drop in shift, ``VSS``           0.363% (2.29 mV), 0.454% at 1.25 times    full_05, scripts/shift_ir.sh
+Power in shift                   21.46 mW                                  full_07, scripts/shift_ir.sh
+Drop at the workload, ``VDD``    2.213% (13.9 mV)                          full_07 sign-off run
+Drop at the workload, ``VSS``    2.257% (14.2 mV)                          full_07 sign-off run
+Drop in shift, ``VDD``           0.433% (2.73 mV), 0.542% at 1.25 times    full_07, scripts/shift_ir.sh
+Drop in shift, ``VSS``           0.376% (2.37 mV), 0.470% at 1.25 times    full_07, scripts/shift_ir.sh
 ================================ ========================================= ========================
 
-The full_05 drop is within the block's limit of 2.4% on both rails, so at
-1.25 times the load the block uses 2.72% of the 3% on ``VDD`` and 2.70% on
-``VSS``; the chip's bumps, package and grid share the remaining 0.28% and
-0.30%. The worst ``VDD`` point is at the cost unit's second rate SRAM
-(``u_cost.u_rate1.u_macro``, 299.7, 81.6 um); in full_03, with each
+The full_07 drop is within the block's limit of 2.4% on both rails, so at
+1.25 times the load the block uses 2.77% of the 3% on ``VDD`` and 2.82% on
+``VSS``; the chip's bumps, package and grid share the remaining 0.23% and
+0.18%. The worst ``VDD`` point is at the cost unit's second rate SRAM
+(``u_cost.u_rate1.u_macro``, 299.7, 81.6 um), the worst ``VSS`` point at
+a clock buffer of ``u_source.u_bank2`` (240.9, 102.1 um); in full_03, with each
 ``VDD`` bump over one strap of its net, it read 2.62%. The full_01
 breakdown of the power is kept until a run reports it again.
 

@@ -326,7 +326,8 @@ over more than 30 um is cloned by location, one clone for each further
 cluster of its registers, and the clones are logically the same gate. From
 full_07 on, no cluster is wider than 30 um or holds more than 12 registers
 (ICGx2 up to 6, ICGx4 above), so that the gate's output meets the 60 ps
-clock slew limit at TT; full_05 allowed 24 and left 17 wider clusters. The
+clock slew limit at TT (50.2 ps at worst in full_07); full_05 allowed 24
+and left 17 wider clusters. The
 subtrees of all gates are balanced against each other to 60 ps at clock
 tree synthesis, so that the move from estimated to extracted parasitics
 leaves the routed block within the 80 ps limit. Skew is measured on the
@@ -491,8 +492,9 @@ revised floorplan and flow of sections 8 and 9 take them up. The clock gate
 enable setup misses of route_01 did not recur there (+5.0 ps at SS at
 global routing), and the ECO stage answers them in the flow, with a later
 clock at those gates, should they return. The later passes up to full_05,
-whose sign-off run leaves shift hold, the slew at one test net and clock
-slew open, found their causes in the flow as well, and the RTL stays as
-frozen. A later RTL change needs a reason
+whose sign-off run left shift hold, the slew at one test net and clock
+slew open, found their causes in the flow as well, and full_07, whose
+sign-off run passed every item, needed no RTL change either; the RTL
+stays as frozen. A later RTL change needs a reason
 from a report, a review or a failing test, named in its commit, and is
 listed here with that reason.

@@ -98,12 +98,176 @@ So the clock slew class is cured at its cause on the routed block, and the
 shift hold left for the ECO stage's test mode sessions is a few ps on a few
 hundred scan inputs, well inside their buffer cap.
 
-4 Open
-======
+4 ECO stage
+===========
 
-The ECO stage, fill, final views and the whole sign-off run of this pass
-did not run in this working session; they follow from the routed database.
-Also open: the setup slack left by global route's hold repair (+8.2 ps
-against the 30 ps margin), which the ECO stage's setup repair answers on
-the extracted block if it is short; functional setup and hold on the
-routed block were not read here.
+The ECO stage (flow/eco.tcl with flow/test_hold.tcl, flow 847d157) ran in
+55 minutes. Its four test mode sessions, each on the routed database with
+its extraction and one corner loaded, and its functional round read:
+
+::
+
+  [INFO FLW-0020] routed: setup 15.9 ps, hold 6.4 ps
+  [INFO FLW-0071] shift: SE held at 1 on 14101 scan flops, clock gates free
+  [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+  [INFO FLW-0060] shift at fast: hold -3.9 ps, 198 buffers, then -0.3 ps
+  [INFO FLW-0060] shift at slow: hold 16.2 ps, 0 buffers, then 16.2 ps
+  [INFO FLW-0060] capture at fast: hold -3.3 ps, 50 buffers, then 10.0 ps
+  [INFO FLW-0060] capture at slow: hold 20.6 ps, 0 buffers, then 20.6 ps
+  [INFO FLW-0067] test mode hold: 248 cells to add
+  [INFO FLW-0066] replayed 5_3_eco_test_edits.txt: 248 cells, 248 nets, 1238 pins, 0 resized, 0 removed
+  [INFO FLW-0040] clock gate enables: none below 0.0 ps of setup slack
+  [INFO FLW-0021] 494 nets touched (248 new), 246 of them still wired and stripped here
+  [INFO FLW-0025] before detailed routing: 101262 nets keep their wires, 494 to route
+  [INFO FLW-0026] wire length: 795472.5 um before, 795729.4 um after (+256.8 um)
+  [INFO FLW-0027] wire length of the 494 touched nets: 2154.1 um before, 2415.2 um after
+  [INFO FLW-0022] after ECO: setup 15.6 ps, hold 14.8 ps
+
+The shift session at FF left one scan input short of zero in its own
+session (``u_filter_intra.u_satd.result[22]/SI``, -0.3 ps, RSZ-0064). In
+that session the new buffers' nets carry no parasitics of their own and
+the split nets keep the routed extraction of the whole net; an analysis
+session that replayed the 198 edits before reading the same extraction
+read +4.85 ps there, and the sign-off run, on the final extraction,
++4.9 ps. The detailed route of the 494 touched nets kept every other wire
+and ended without a violation (522, 59, 57, 0) in 25 minutes at a peak of
+39.9 GB.
+
+5 Final database and the project's checks
+=========================================
+
+Fill, the final stage (``worst slack max 15.57``, ``worst slack min
+14.78`` with the SPEF read into both corners), the GDS merge and the
+hand-off views (one session a corner, one a mode) followed, then
+``make signoff SIGNOFF_RECORD=1`` (scripts/signoff.sh, 32 minutes), which
+ran the sign-off command beside the project's checks:
+
+=========================== ======== ==========================================
+Check                       Result   Figure
+=========================== ======== ==========================================
+``check_cells.tcl``         pass     utilization 46.91% against 48% (15,043.5
+                                     um2 of cells and 4,915.7 um2 of SRAM in
+                                     42,551.4 um2 of core)
+``check_cells.tcl``         pass     SLVT 8.13% of cells (8,242 of 101,368)
+``clock_skew.tcl``          pass     59.1 ps over four groups (late), 54.1
+                                     ps (early), on the final SPEF
+``check_floorplan.tcl``     pass     every rule
+``check_scan.tcl``          pass     14,101 flops in 16 chains
+``reset_xcheck.sh``         pass     no control output unknown after reset
+``scan_shift_sim.sh``       pass     every chain, final netlist: 42,363 bits
+                                     flushed and 14,101 flops loaded without
+                                     an error, both enable changes
+``shift_ir.sh``             pass     VDD 0.433%, VSS 0.376% at 1.0 times
+                                     the shift load
+=========================== ======== ==========================================
+
+Insertion delay by group on the final SPEF, late at SS, in ps; the latest
+register is an SRAM clock pin of group 1:
+
+====== ======= ======= ======= ================
+Group  Min     Mean    Max     SRAM clock pins
+====== ======= ======= ======= ================
+0      359.8   383.5   406.6   none
+1      365.7   382.0   418.9   387.5 to 418.9
+2      363.4   380.9   409.0   379.2 to 380.1
+3      360.8   382.5   405.8   none
+====== ======= ======= ======= ================
+
+The timing models give the block's clock tree path from the ``core_clk``
+pin, rising edge, as 313.7 ps (min) to 384.9 ps (max) at SS, 248.3 to
+322.0 ps at TT and 211.5 to 288.5 ps at FF, and from ``test_clk`` 100.3 to
+105.4 ps at SS.
+
+6 Whole sign-off run
+====================
+
+The verdict of the sign-off command (runs/signoff.csv rewritten by this
+run):
+
+::
+
+  SIGNOFF FAIL ime_array (not signed off): 26 passed; failed: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, record
+
+Each of the three failures is one line of the same kind:
+
+::
+
+  fail pending/hold/*: nothing fails under the pending row ime_array:slack:hold/*: remove the row
+  fail pending/slew/*: nothing fails under the pending row ime_array:clocks:slew/*: remove the row
+  fail pending/slew/*: nothing fails under the pending row ime_array:electrical:slew/*: remove the row
+
+Every item under them passed, so the three classes that full_05 left are
+closed and the rows were removed; signoff/pending no longer exists. The
+worst path of each mode and corner, as the run reported it (slack in ps):
+
+============== ======= ===========================================================================
+Check          Slack   Path
+============== ======= ===========================================================================
+setup func SS  +15.6   ``u_nondir.dc_rows[3]`` to ``u_nondir.vertical[57]/D``
+setup func TT  +177.6  ``out_ready`` to ``u_output.u_pointer_gate.u_icg/ENA``
+setup func FF  +250.9  ``out_ready`` to ``u_output.u_pointer_gate.u_icg/ENA``
+hold func SS   +40.9   ``in_data[126]`` to ``u_input.pin_word_q[126]/D``
+hold func TT   +26.9   ``in_data[80]`` to ``u_input.pin_word_q[80]/D``
+hold func FF   +14.7   ``in_data[80]`` to ``u_input.pin_word_q[80]/D``
+setup shift SS +231.2  ``u_sequencer.g_context[1].table_q`` to ``u_input.u_word_gate.u_icg_clone_9/ENA``
+hold shift SS  +17.9   ``scan_in[6]`` to ``u_edge.g_slot[1].left_q[220]/SI``
+hold shift TT  +13.4   ``u_filter_intra.u_satd.result[16]`` to ``result[22]/SI``
+hold shift FF  +4.9    ``u_filter_intra.u_satd.result[16]`` to ``result[22]/SI``
+setup capt. SS +612.2  ``u_test_clocks.shift_mode_q`` to ``u_test_clocks.group_q[1]/D``
+hold capt. SS  +21.0   ``u_edge.beat_fields_q[42]`` to ``g_lane[0].u_lane.next_window_q[42]/D``
+hold capt. TT  +17.0   ``u_edge.beat_fields_q[42]`` to ``g_lane[0].u_lane.next_window_q[42]/D``
+hold capt. FF  +6.1    ``u_edge.beat_fields_q[208]`` to ``u_filter_intra.bank_window[472]/D``
+============== ======= ===========================================================================
+
+Across a lockup latch in shift the worst hold is at
+``scan_lockup_8_1/D`` from ``u_edge.beat_fields_q[316]``: +61.5 ps at SS,
++38.7 at TT and +27.4 at FF; the paths out of the three latches into the
+next group's first flop hold by more than 1.2 ns.
+
+The tool's lines for the three classes, full_05 against full_07:
+
+================ ============================================ ============================================
+Class            full_05                                      full_07
+================ ============================================ ============================================
+shift hold       -11.7, -23.3, -31.4 ps at SS, TT, FF         +17.9, +13.4, +4.9 ps
+slew             0.490 ns at SS at ``u_se_gate/B``, 12 pins   0 pins over; worst 0.3148 ns at a clock
+                 over                                         gate's SE at SS (limit 0.32)
+clock slew       91.1 ps at TT, 179 of 14,118 pins over       50.2 ps at TT, 0 of 14,118 pins over
+================ ============================================ ============================================
+
+The rest: IR drop ``VDD`` 2.213% at ``u_cost.u_rate1.u_macro``, ``VSS``
+2.257% at a clock buffer of ``u_source.u_bank2``, both against 2.4%; port
+skew 23.3 ps at SS against 47.15 ps; capacitance worst 18.6 fF against
+23.04; routing, DRC (93 windows drawn), LVS, equivalence, gate
+simulation, bench, coverage (99.8% of lines and 99.1% of branches by the
+design's own bench), mutants (26 of 30 and 18 of 20 in control by the
+design's own bench), faults, crossings, power (57.7 mW at the workload)
+and the other checks pass.
+
+The hand-off set of this run, gathered by ``make handoff RUN=full_07`` in
+the pass's working tree, passed its own check, one session a corner:
+
+::
+
+  HANDOFF CHECK slow: 48 passed, 0 failed
+  HANDOFF CHECK typical: 20 passed, 0 failed
+  HANDOFF CHECK fast: 20 passed, 0 failed
+
+7 Margins and what is open
+==========================
+
+With the pending rows removed nothing fails. The thinnest margins, which
+a later change to the tree or the ECO stage can eat: shift hold +4.9 ps
+at FF and capture hold +6.1 ps at FF (the ECO's test sessions repair to
+10 ps on the routed extraction); the SE slew of the gated lanes' window
+load gate, 0.3148 ns against 0.32; setup +15.6 ps at SS; the ``VSS`` drop,
+2.257% against 2.4%. The release run repeats this pass from a clean
+checkout (runs/release_1.0.rst).
+
+.. figure:: full_07_units.png
+
+   full_07 final placement, cells coloured by unit (``make pictures``).
+
+.. figure:: full_07_clock.png
+
+   full_07 clock tree: trunk, group roots and clock gates.

@@ -42,12 +42,17 @@ full_06   8ba3fb3 clock tree +30.2 0     +19.8 n/a      n/a     6,014     43,670
 full_06   8ba3fb3 global rt. +29.9 0     +18.8 0        n/a     6,159     43,670 um2 19,983 um2
 full_07   847d157 clock tree +30.3 0     +19.8 n/a      n/a     5,320     43,670 um2 19,926 um2
 full_07   847d157 global rt. +8.2  0     +17.4 0        n/a     5,512     43,670 um2 19,941 um2
-full_07   847d157 routed     n/a   n/a   -3.9  0        0       5,512     43,670 um2 19,941 um2
+full_07   847d157 routed     +15.9 0     +6.4  0        0       5,512     43,670 um2 19,941 um2
+full_07   847d157 ECO        +15.6 0     +14.8 0        0       5,760     43,670 um2 19,959 um2
+full_07   847d157 sign-off   +15.6 0     +4.9  0        0       5,760     43,670 um2 19,959 um2
 ========= ======= ========== ===== ===== ===== ======== ======= ========= ========== ==========
 
 Records: full_07 (``full_07.rst``, the seventh pass with the gated
-registers timed in shift, routed; its routed row gives shift hold at FF
-with the gated registers timed, not functional slack), full_05 (``full_05.rst``,
+registers timed in shift, through its whole sign-off run, whose only
+failures were the three pending rows with nothing left under them; its
+routed and ECO rows are the ECO stage's functional reading on the routed
+extraction with both corners loaded, and its sign-off row gives hold over
+every mode and corner, the worst being shift at FF), full_05 (``full_05.rst``,
 the fifth pass through its whole sign-off run, which also gives full_06
 to global routing and the stopped full_04, whose row is after the tree's
 functional repair only), synth_01 (``synth_01.rst``), place_01 (``place_01.rst``), cts_01

@@ -36,11 +36,17 @@ openroad_check="openroad -no_init -no_splash -exit -threads 4"
 # The run's main figures are compared with runs/signoff.csv. The first run,
 # or one with SIGNOFF_RECORD set after a change that moves them, writes that
 # file instead, to be committed.
+# SIGNOFF_RELEASE set adds the release bars (--release), under which
+# nothing may be pending.
 record=""
 if [ ! -f runs/signoff.csv ] || [ -n "${SIGNOFF_RECORD:-}" ]; then
   record="--record"
 fi
-signoff run signoff/ime_array.toml --out build/signoff/ime_array -j 8 $record > $out/signoff_run.log 2>&1 &
+release=""
+if [ -n "${SIGNOFF_RELEASE:-}" ]; then
+  release="--release"
+fi
+signoff run signoff/ime_array.toml --out build/signoff/ime_array -j 8 $record $release > $out/signoff_run.log 2>&1 &
 signoff_pid=$!
 
 # ---------------------------------------------------------------- simulations
