@@ -82,7 +82,7 @@ endef
 define stage
 $(call stamp,$(1),$(2) $(PROJECT_ROOT)/flow/$(3) $(PROJECT_ROOT)/flow/open.tcl,$(4))
 $(FLOW)/$(1).odb: $(STAMPS)/$(1).sha
-	@mkdir -p $(LOGS)
+	@mkdir -p $(LOGS) $(FLOW)/reports
 	@echo "openroad flow/$(3)"
 	@$(RUN_ENV) $(RUN_TCL) flow/$(3) 2>&1 | tee $(LOGS)/$(1).log
 endef
