@@ -71,6 +71,12 @@ wait $signoff_pid
 verdict=$(grep -E "^SIGNOFF (PASS|OPEN|FAIL|ERROR|PARTIAL)" $out/signoff_run.log | tail -1)
 echo "signoff_run  ${verdict:-no verdict}" >> $out/summary.txt
 cat $out/summary.txt
-if [ "$verdict" != "SIGNOFF PASS" ] || grep -q " FAIL " $out/summary.txt; then
+# The verdict line goes on after its first two words ("SIGNOFF PASS
+# ime_array: 30 passed; ..."), so only those two are compared.
+case "$verdict" in
+  "SIGNOFF PASS" | "SIGNOFF PASS "*) ;;
+  *) exit 1 ;;
+esac
+if grep -q " FAIL " $out/summary.txt; then
   exit 1
 fi
