@@ -253,16 +253,55 @@ the pass's working tree, passed its own check, one session a corner:
   HANDOFF CHECK typical: 20 passed, 0 failed
   HANDOFF CHECK fast: 20 passed, 0 failed
 
-7 Margins and what is open
+7 Sign-off with the release bars
+================================
+
+With signoff/pending removed (commit 5bb4e5c), ``make signoff
+SIGNOFF_RELEASE=1`` ran again on this pass's final database in its
+working tree (commit 498f636, whose flow scripts are those of 847d157, so
+no stage was rebuilt; 30 minutes). The sign-off command ran with
+``--release`` and compared its figures with runs/signoff.csv:
+
+::
+
+  PASS  slack        54 of 54 items passed, 1111 s
+  PASS  clocks       24 of 24 items passed, 1725 s
+  PASS  electrical   19 of 19 items passed, 1106 s
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF PASS ime_array: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Every own check passed beside it (cells, clock_skew, reset_xcheck,
+floorplan, scan_rules, shift_ir, scan_shift). The release bars count the
+design's own bench alone for coverage and mutants: lines 99.8%, branches
+99.1%, mutants 26 of 30 (bar 85%) and 18 of 20 in control logic (bar
+70%). Under them one more mutant survives than in the run of section 6:
+survivor 11, ``~test_se`` stuck at 1 in ``u_source.u_bank3.macro_enable``
+(the SRAM enable freed in shift), which the capture run with the macro
+pin watch catches as an extra bench and which does not count at a
+release; the project fault ``sram_enable_freed`` and the scan shift
+simulation's macro pin watch still catch it.
+
+``make signoff`` itself then exited 1: scripts/signoff.sh compared the
+whole verdict line with the two words ``SIGNOFF PASS``, which no run had
+reached before. Commit ab8069a compares the first two words only.
+
+8 Margins and what is open
 ==========================
 
-With the pending rows removed nothing fails. The thinnest margins, which
+Nothing fails. The thinnest margins, which
 a later change to the tree or the ECO stage can eat: shift hold +4.9 ps
 at FF and capture hold +6.1 ps at FF (the ECO's test sessions repair to
 10 ps on the routed extraction); the SE slew of the gated lanes' window
 load gate, 0.3148 ns against 0.32; setup +15.6 ps at SS; the ``VSS`` drop,
-2.257% against 2.4%. The release run repeats this pass from a clean
-checkout (runs/release_1.0.rst).
+2.257% against 2.4%. Open: the release run, which repeats this pass from
+a clean checkout with one ``make signoff``. A clean clone of 9908d78 (flow
+scripts of 847d157) built to global routing gave stage databases equal to
+this pass's byte for byte up to the capture hold stage (the stamps hold
+their SHA-256) and a global routing log equal line for line but for its
+run time (its database differs in 20 bytes, not traced), and then stopped
+at detailed
+routing because build/flow/reports did not exist there (ODB-0269; fixed
+in 498f636).
 
 .. figure:: full_07_units.png
 

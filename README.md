@@ -16,13 +16,22 @@ edge, pins in red.*
 
 The RTL passes its testbench, coverage and mutants, and is frozen at
 commit 0da915a (doc/spec.rst, section 12). The seventh full pass (full_07,
-runs/full_07.rst, flow 847d157) ran the whole sign-off command and the
-project's own checks: every item of every check passed, and the verdict
-was `SIGNOFF FAIL` only because the three rows of signoff/pending had
-nothing left under them ("nothing fails under the pending row: remove the
-row"). The rows were removed; signoff/pending no longer exists, and every
-own check passed. A release run from a clean checkout, with the release
-bars, repeats it (runs/release_1.0.rst once it has run).
+runs/full_07.rst, flow 847d157) is **signed off**: on its final database,
+`make signoff SIGNOFF_RELEASE=1` (commit 498f636, no stage rebuilt) gave
+
+    SIGNOFF PASS ime_array: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+with the release bars and the record check (19 of 19 figures equal to
+runs/signoff.csv), and every own check passed beside it. signoff/pending
+no longer exists. Its first sign-off run, with the three pending rows of
+full_05 still listed, had failed only on those rows ("nothing fails under
+the pending row: remove the row").
+
+Not yet done: the release run, one `make signoff` from a clean checkout,
+and release 1.0. full_07 was built stage by stage in a working tree from
+full_05's placement. A clean clone of the same flow scripts reproduced it
+byte for byte through the capture hold stage and stopped at detailed
+routing on a missing reports folder (fixed in 498f636).
 
 ## Targets and results
 
@@ -46,7 +55,8 @@ bars, repeats it (runs/release_1.0.rst once it has run).
 
 Every full_07 figure comes from its whole sign-off run and the project's
 checks beside it (`make signoff SIGNOFF_RECORD=1`, runs/full_07.rst,
-sections 5 and 6, runs/signoff.csv written by it), except the skew before
+sections 5 and 6, runs/signoff.csv written by it, and equal in the release
+bars run of section 7), except the skew before
 the ECO stage, which is from section 3 of that record; the others from the
 runs named.
 
@@ -82,11 +92,18 @@ Closed:
   set the check passes at SS, TT and FF (48, 20 and 20 items).
 
 Open:
-- Release 1.0: the run from a clean checkout with the release bars
-  (`make signoff SIGNOFF_RELEASE=1`) is not yet recorded here.
+- Release 1.0: the run from a clean checkout (`make signoff
+  SIGNOFF_RELEASE=1` on an empty build/), its record runs/release_1.0.rst
+  and the tag. full_07's PASS above is on a database built stage by stage.
+- At the release bars, which count the design's own bench alone, mutant
+  11 (the SRAM enable freed in shift, `~test_se` stuck at 1 in
+  `u_source.u_bank3.macro_enable`) survives; the capture run with the
+  macro pin watch (an extra bench), the project fault `sram_enable_freed`
+  and the scan shift simulation catch it. The mutant bars pass (26 of 30,
+  18 of 20 in control logic).
 - Thin margins, each passing: shift hold +4.9 ps and capture hold +6.1 ps
   at FF, SE slew 0.3148 ns against 0.32 ns, setup +15.6 ps at SS, VSS drop
-  2.257% against 2.4% (runs/full_07.rst, section 7).
+  2.257% against 2.4% (runs/full_07.rst, section 8).
 
 ## Use
 
