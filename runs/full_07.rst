@@ -161,6 +161,24 @@ Check                       Result   Figure
                                      the shift load
 =========================== ======== ==========================================
 
+The shift IR drop comes from the activity of a random-fill shift
+simulation of the final netlist, each SRAM at 0.5 mW in place of its
+Liberty power, at 1.0 times the load: 0.433% (2.73 mV) on ``VDD`` at
+``clkbuf_2_0_0_u_filter_intra.clk`` (156.7, 28.4 um) and 0.376% (2.37 mV)
+on ``VSS`` at ``test_clk_trunk_2`` (103.3, 40.5 um), against 2.4%; 21.46
+mW in shift. The maps below are drawn by ``scripts/ir_map.py`` from the
+script's voltage files (2 um squares, each coloured by its worst drop from
+dark blue for none to red at the map's worst; the white blocks are the
+SRAMs).
+
+.. figure:: full_07_shift_ir_vdd.png
+
+   full_07 shift IR drop, ``VDD``, worst 2.73 mV.
+
+.. figure:: full_07_shift_ir_vss.png
+
+   full_07 shift IR drop, ``VSS``, worst 2.37 mV.
+
 Insertion delay by group on the final SPEF, late at SS, in ps; the latest
 register is an SRAM clock pin of group 1:
 
