@@ -317,9 +317,11 @@ scripts of 847d157) built to global routing gave stage databases equal to
 this pass's byte for byte up to the capture hold stage (the stamps hold
 their SHA-256) and a global routing log equal line for line but for its
 run time (its database differs in 20 bytes, not traced), and then stopped
-at detailed
-routing because build/flow/reports did not exist there (ODB-0269; fixed
-in 498f636).
+at detailed routing because build/flow/reports did not exist there
+(ODB-0269; fixed in 498f636). Rerun with the fix, its detailed routing
+gave the same violation counts pass by pass and a routed database equal
+to this pass's byte for byte (SHA-256 1aa9a3b087e8...); the clone's ECO
+stage was then stopped at the end of the working session.
 
 .. figure:: full_07_units.png
 

@@ -30,8 +30,9 @@ the pending row: remove the row").
 Not yet done: the release run, one `make signoff` from a clean checkout,
 and release 1.0. full_07 was built stage by stage in a working tree from
 full_05's placement. A clean clone of the same flow scripts reproduced it
-byte for byte through the capture hold stage and stopped at detailed
-routing on a missing reports folder (fixed in 498f636).
+byte for byte through detailed routing (after a stop at detailed routing
+on a missing reports folder, fixed in 498f636); its later stages did not
+run.
 
 ## Targets and results
 
