@@ -203,6 +203,15 @@ hold slack is in the shift mode at FF, on a scan input between registers
 of two clock gates of one group. Both pass, as does every other mode and
 corner.
 
+The internal hold margins at FF are thin: +4.9 ps in shift and +6.1 ps in
+capture. They were met with the clocks driven as the constraints drive
+them. A chip that brings ``test_clk`` or ``core_clk`` to the block with a
+slower edge, or that adds skew between the block's clock pins, takes it
+from these margins, which the timing models do not show (they hold no
+test-mode timing). Time shift and capture flat, with the block's netlist
+and SPEF, and keep 5 ps of hold margin at the chip's own scan paths into
+``scan_in``.
+
 4.2 Resets
 ----------
 

@@ -45,9 +45,11 @@ full_07   847d157 global rt. +8.2  0     +17.4 0        n/a     5,512     43,670
 full_07   847d157 routed     +15.9 0     +6.4  0        0       5,512     43,670 um2 19,941 um2
 full_07   847d157 ECO        +15.6 0     +14.8 0        0       5,760     43,670 um2 19,959 um2
 full_07   847d157 sign-off   +15.6 0     +4.9  0        0       5,760     43,670 um2 19,959 um2
+rel_1.0   87fa597 sign-off   +15.6 0     +4.9  0        0       5,760     43,670 um2 19,959 um2
 ========= ======= ========== ===== ===== ===== ======== ======= ========= ========== ==========
 
-Records: full_07 (``full_07.rst``, the seventh pass with the gated
+Records: rel_1.0 (``release_1.0.rst``, release 1.0, one ``make signoff
+SIGNOFF_RELEASE=1`` on a clean clone, equal to full_07 stage for stage), full_07 (``full_07.rst``, the seventh pass with the gated
 registers timed in shift, through its whole sign-off run, whose only
 failures were the three pending rows with nothing left under them; its
 routed and ECO rows are the ECO stage's functional reading on the routed

@@ -15,24 +15,23 @@ source, cost, rank and output; the eight SRAMs in the row on the north
 edge, pins in red.*
 
 The RTL passes its testbench, coverage and mutants, and is frozen at
-commit 0da915a (doc/spec.rst, section 12). The seventh full pass (full_07,
-runs/full_07.rst, flow 847d157) is **signed off**: on its final database,
-`make signoff SIGNOFF_RELEASE=1` (commit 498f636, no stage rebuilt) gave
+commit 0da915a (doc/spec.rst, section 12).
+
+**Release 1.0** (tag `v1.0`, runs/release_1.0.rst) is signed off from a
+clean checkout: on a fresh clone of commit 87fa597 with an empty build/,
+one `make signoff SIGNOFF_RELEASE=1` built the block from synthesis to
+GDS and the views in 3 h 24 min and gave
 
     SIGNOFF PASS ime_array: 30 passed; not applicable: frozen, antenna, rebuilt, levels
 
 with the release bars and the record check (19 of 19 figures equal to
-runs/signoff.csv), and every own check passed beside it. signoff/pending
-no longer exists. Its first sign-off run, with the three pending rows of
-full_05 still listed, had failed only on those rows ("nothing fails under
-the pending row: remove the row").
-
-Not yet done: the release run, one `make signoff` from a clean checkout,
-and release 1.0. full_07 was built stage by stage in a working tree from
-full_05's placement. A clean clone of the same flow scripts reproduced it
-byte for byte through detailed routing (after a stop at detailed routing
-on a missing reports folder, fixed in 498f636); its later stages did not
-run.
+runs/signoff.csv), and every own check passed beside it; `make handoff
+RUN=release_1.0` then passed its check at SS, TT and FF (48, 20 and 20
+items). The build reproduced the seventh full pass (full_07,
+runs/full_07.rst, flow 847d157), which had been built stage by stage:
+equal stage databases from placement to the final database, 118 of 119
+sign-off figures equal (the other is the RTL simulation's run time).
+Nothing is pending; signoff/pending does not exist.
 
 ## Targets and results
 
@@ -54,7 +53,8 @@ run.
 | Slew, capacitance | Liberty limits | 0 pins over; worst slew 0.3148 ns against 0.32 at a clock gate's SE at SS, capacitance 18.6 fF against 23.04 | full_07 sign-off run |
 | Clock slew | 60 ps at TT | 50.2 ps, 0 of 14,118 register clock pins over | full_07 sign-off run |
 
-Every full_07 figure comes from its whole sign-off run and the project's
+Each figure above was measured again, equal, by the release 1.0 run
+(runs/release_1.0.rst, section 4). Every full_07 figure comes from its whole sign-off run and the project's
 checks beside it (`make signoff SIGNOFF_RECORD=1`, runs/full_07.rst,
 sections 5 and 6, runs/signoff.csv written by it, and equal in the release
 bars run of section 7), except the skew before
@@ -91,11 +91,11 @@ Closed:
   TT and FF, netlists, SPEF, SDC by mode, manifest) with its own check,
   which fails on damaged copies (scripts/fault_handoff.sh). On the full_07
   set the check passes at SS, TT and FF (48, 20 and 20 items).
+- Release 1.0 (tag `v1.0`): one `make signoff SIGNOFF_RELEASE=1` on a
+  fresh clone of 87fa597 with an empty build/, SIGNOFF PASS and every own
+  check passing, and its hand-off set checked (runs/release_1.0.rst).
 
-Open:
-- Release 1.0: the run from a clean checkout (`make signoff
-  SIGNOFF_RELEASE=1` on an empty build/), its record runs/release_1.0.rst
-  and the tag. full_07's PASS above is on a database built stage by stage.
+Open (nothing fails; these are listed weaknesses):
 - At the release bars, which count the design's own bench alone, mutant
   11 (the SRAM enable freed in shift, `~test_se` stuck at 1 in
   `u_source.u_bank3.macro_enable`) survives; the capture run with the
@@ -104,7 +104,9 @@ Open:
   18 of 20 in control logic).
 - Thin margins, each passing: shift hold +4.9 ps and capture hold +6.1 ps
   at FF, SE slew 0.3148 ns against 0.32 ns, setup +15.6 ps at SS, VSS drop
-  2.257% against 2.4% (runs/full_07.rst, section 8).
+  2.257% against 2.4% (runs/full_07.rst, section 8; the same in
+  runs/release_1.0.rst, section 7). The chip's clock edges at the block's
+  pins can eat the hold margins (doc/integration.rst, section 4.1).
 
 ## Use
 
