@@ -43,7 +43,7 @@ STAGE_ENV := \
   SDC_FILE='$(SDC_FILE)' \
   SHIFT_SDC='$(PROJECT_ROOT)/constraints/shift.sdc' \
   SCAN_SDC='$(PROJECT_ROOT)/constraints/scan.sdc' \
-  CORE_UTILIZATION='$(CORE_UTILIZATION)' \
+  CORE_ROWS='$(CORE_ROWS)' \
   CORE_ASPECT='$(CORE_ASPECT)' \
   ROW_HEIGHT='$(ROW_HEIGHT)' \
   MACRO_HALO='$(MACRO_HALO)' \
@@ -64,7 +64,7 @@ CONSTRAINTS := $(PROJECT_ROOT)/constraints/func.sdc $(PROJECT_ROOT)/constraints/
 SCAN_CONSTRAINTS := $(CONSTRAINTS) $(PROJECT_ROOT)/constraints/scan.sdc
 MODES       := func shift capture
 
-.PHONY: all synth floorplan place cts route views signoff power-sources ci-flow check-floorplan reports clean-flow FORCE
+.PHONY: all synth floorplan place cts route views signoff power-sources check-power-sources ci-flow check-floorplan reports clean-flow FORCE
 all: views
 
 # ---------------------------------------------------------------- stamps
@@ -105,7 +105,7 @@ $(FLOW)/1_synth.v: $(STAMPS)/1_synth.sha
 synth: $(FLOW)/1_synth.v
 
 # ---------------------------------------------------------------- floorplan
-$(eval $(call stage,2_1_floorplan,$(FLOW)/1_synth.v,floorplan.tcl,$(CORE_UTILIZATION) $(CORE_ASPECT) $(ROW_HEIGHT)))
+$(eval $(call stage,2_1_floorplan,$(FLOW)/1_synth.v,floorplan.tcl,$(CORE_ROWS) $(CORE_ASPECT) $(ROW_HEIGHT)))
 $(eval $(call stage,2_2_macros,$(FLOW)/2_1_floorplan.odb,macros.tcl,$(MACRO_HALO) $(MACRO_PIN_HALO) $(MACRO_CHANNEL)))
 $(eval $(call stage,2_3_pins,$(FLOW)/2_2_macros.odb,pins.tcl,))
 $(eval $(call stage,2_4_power,$(FLOW)/2_3_pins.odb,power.tcl,$(BUMP_PITCH)))
@@ -241,8 +241,19 @@ signoff: $(VIEWS)
 
 # ---------------------------------------------------------------- IR feed points
 # Regenerates the committed feed points of the sign-off IR analysis.
+POWER_SOURCES ?= $(PROJECT_ROOT)/signoff/ime_array.power.toml
+
 power-sources: $(FLOW)/2_4_power.odb
-	@$(RUN_ENV) SOURCES_TOML=$(PROJECT_ROOT)/signoff/ime_array.power.toml $(RUN_TCL) scripts/bump_sources.tcl
+	@$(RUN_ENV) SOURCES_TOML=$(POWER_SOURCES) $(RUN_TCL) scripts/bump_sources.tcl
+
+# The build's own feed points, which must equal the committed ones.
+check-power-sources: $(FLOW)/2_4_power.odb
+	@mkdir -p $(LOGS)
+	@rm -f $(FLOW)/power_sources.toml
+	@echo "openroad scripts/bump_sources.tcl into $(FLOW)/power_sources.toml"
+	@$(RUN_ENV) SOURCES_TOML=$(FLOW)/power_sources.toml $(RUN_TCL) scripts/bump_sources.tcl \
+	  > $(LOGS)/power_sources.log 2>&1 || { tail -20 $(LOGS)/power_sources.log; exit 1; }
+	@$(PYTHON_EXE) scripts/check_power_sources.py $(FLOW)/power_sources.toml $(POWER_SOURCES)
 
 # ---------------------------------------------------------------- checks
 # The floorplan and scan rules, on the newest placed database.
@@ -253,8 +264,8 @@ check-floorplan: $(FLOW)/$(CHECK_STAGE).odb
 	@$(RUN_ENV) STAGE=$(CHECK_STAGE) $(RUN_TCL) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
 
 # CI: through global placement and scan stitching, then constraints, macros and supplies in
-# every mode, the floorplan rules, and the early sign-off run. An STA
-# warning that a name matched nothing fails the run.
+# every mode, the floorplan rules, the IR feed points, and the early sign-off
+# run. An STA warning that a name matched nothing fails the run.
 ci-flow: $(FLOW)/3_2_stitch.odb
 	@mkdir -p $(LOGS)
 	@for mode in $(MODES); do \
@@ -266,6 +277,7 @@ ci-flow: $(FLOW)/3_2_stitch.odb
 	  fi; \
 	done
 	$(MAKE) check-floorplan CHECK_STAGE=3_2_stitch
+	$(MAKE) check-power-sources
 	cd $(PROJECT_ROOT) && $(SIGNOFF) run signoff/ime_array.toml --early $(FLOW)/3_2_stitch.odb
 
 clean-flow:

@@ -43,9 +43,9 @@ Lane-cycles per 16x16 block         1,792              at most 1,890 (1,800 with
 Synthesized cells                   about 91,000       91,432 standard cells, section 3
 Placed instances                    about 100,000      taps, end caps and fill excluded
 SRAM macros                         8                  section 4
-Core                                412.56 x 103.14 um 382 rows of 0.27 um, section 8
-Die                                 414.72 x 105.30 um 43,670 um2, at most 43,700 um2
-Utilization                         47% to 48%         final cells, taps and macros over
+Core                                407.16 x 101.79 um 377 rows of 0.27 um, section 8
+Die                                 409.32 x 103.95 um 42,549 um2, at most 43,700 um2
+Utilization                         48.0% to 48.5%     final cells, taps and macros over
                                                        the core
 ``core_clk`` insertion delay        at most 450 ps     at SS, at any register
 ``core_clk`` skew                   at most 80 ps      over all four groups, 60 ps at
@@ -248,32 +248,43 @@ Group   Units                                               Flops      Share
 8.1 Outline
 -----------
 
-The core is a 4:1 rectangle of 382 rows of 0.27 um, sized for the final
-design. The first full pass sized its core at 48% of the synthesized cells
-and macros (36,336 um2), and scan, the clock tree and repair, with about
-15,000 hold buffers, took its final design to 56.3% of that core. The core
-is now sized so that the final design fills 47% to 48% of it, which at the
-floorplan is 40.96% of the synthesized area. The die adds a border of four
-rows (1.08 um) on every side and stays within the die goal of 43,700 um2.
-The table gives the outline.
+The core is a 4:1 rectangle of 377 rows of 0.27 um, sized for the final
+design. Release 1.0 held 19,959 um2 of cells, taps and macros in its final
+database, 18 um2 more than at global routing, in a core of 382 rows, so it
+filled 46.91%. The core is now sized so that the final design fills 48.0%
+to 48.5% of it, which at that area is 41,155 to 41,583 um2 of core. With
+whole rows at 4:1, 377 rows give 41,445 um2 (48.16%), while 376 rows
+(48.42%) leave 34 um2 of growth to the upper bound and 378 rows (47.91%)
+miss the lower one. A row moves the figure by about 0.13 points. The die
+adds a border of four rows (1.08 um) on every side and stays within the die
+goal of 43,700 um2. The core's width changes at its east end only, so the
+macros and every pin keep the positions that release 1.0 gave them. The
+table gives the outline.
 
 ================================== ==========================================
 Item                               Figure
 ================================== ==========================================
-Rows                               382 of 0.27 um
-Core                               412.56 x 103.14 um, 42,551 um2
-Die                                414.72 x 105.30 um, 43,670 um2
-Synthesized cells and macros       17,428.2 um2, 40.96% of the core
-Final cells, taps and macros       47% to 48% of the core
-Macro row                          60.48 to 102.48 um in y
+Rows                               377 of 0.27 um
+Core                               407.16 x 101.79 um from (1.08, 1.08), 41,445 um2
+Die                                409.32 x 103.95 um, 42,549 um2
+Synthesized cells and macros       17,428.2 um2, 42.05% of the core
+Final cells, taps and macros       48.0% to 48.5% of the core
+Macro row                          60.48 to 102.48 um in y, from x = 110.808 um
+Output pins                        centred at x = 207.36 um
+West pins                          spread over y = 1.08 to 104.22 um
 Band below the macro row           59.40 um high
 ================================== ==========================================
+
+The floorplan check holds the built outline, the macro row's west end and
+the pin spans to these figures, and the cell check holds the final
+utilization to 48.0% to 48.5%.
 
 8.2 Macro row
 -------------
 
-The eight macros stand upright in one row at the centre of the north edge,
-the above-line pair to the west, the four source macros in the middle and
+The eight macros stand upright in one row on the north edge, from x =
+110.808 um, which was the centre of release 1.0's wider core. The
+above-line pair is to the west, the four source macros in the middle and
 the two rate macros to the east. The macros of each pair face each other
 with their pins across a 16 um channel, made of two 6 um pin-side
 keep-outs and a 4 um soft blockage that leaves room for the SRAM hold
@@ -294,7 +305,7 @@ Instance                     Macro              Orientation  x (um)             
 ============================ ================== ============ ================== ========
 
 The row is lowered from the top of the core by whole rows until every SRAM
-signal pin lies on an M4 track, which puts its top 1.74 um below the core
+signal pin lies on an M4 track, which puts its top 0.39 um below the core
 edge. The flow stops if any signal pin is still off the tracks, because
 such a pin can be reached only by a via from a track that happens to cross
 it, and the router then fails at some macro positions and not at others.
@@ -309,7 +320,7 @@ centre and no macro stands between the broadcast and a lane.
 --------
 
 Input pins lie on the north edge over the macro row and output pins on the
-south edge at the centre, both on M5. Clock, reset and test pins lie at the
+south edge, centred at x = 207.36 um, both on M5. Clock, reset and test pins lie at the
 west end on M4, with the two clocks at the middle of the edge. The document
 "Mealybug-IMD ime_array integration", section 3, gives the position of
 every pin.
@@ -360,13 +371,20 @@ too.
 The supplies are VDD and VSS. M1 and M2 carry the cell rails, M5 to M7 the
 intermediate straps and M8 and M9 the top straps, fed from a bump array of 50
 um pitch with VDD and VSS alternating in a checkerboard. Two bump rows, 50 um
-apart, are centred on the core's height, at 27.65 and 77.65 um, with nine
-bumps each from x = 9.88 um. Each bump feeds its rail's M9 straps inside a
-16 um square pad, and sits at the middle of two VSS and VDD strap pairs so
-that the pad covers two straps of each net (one at the east end of row 0,
-where the grid ends). Centred on the core alone, from x = 7.36 um, a VDD
-pad covered one VDD strap and a VSS pad two, and the VDD drop read 2.62%
-against 2.4% (full_03). Signals use M2 to M7 only. The table gives the grid as
+apart, are centred on the core's height, at 26.975 and 76.975 um. The
+array is centred on the die, with as many columns as the die's width holds:
+nine from x = 4.66 to 404.66 um. Each bump feeds its rail's M9 straps
+inside a 16 um square pad, and sits 6.8 um east of a VSS strap, so that the
+pad covers two straps of each net where the grid reaches under it. The M9
+pairs therefore take their phase from the first column (VSS strap centres
+at 7.86 um and every 10 um after). Release 1.0 counted its columns from x =
+9.88 um up to the core's east edge, which below 379 rows would have lost the
+ninth column and two of the 18 bumps. The bumps of the two end columns
+cover one strap of their own net (both ``VDD`` bumps of row 0 and the west
+``VSS`` bump of row 1), so the block has 144 ``VDD`` and 153 ``VSS`` feed
+points, against 153 and 162 in release 1.0. Centred on the core alone, a
+VDD pad covered one VDD strap and a VSS pad two, and the VDD drop read
+2.62% against 2.4% (full_03). Signals use M2 to M7 only. The table gives the grid as
 built. Widths, spacings and pitches are in um, and the spacing is the gap
 between the VDD and VSS straps of a pair.
 

@@ -44,9 +44,9 @@ SYNTH_DONT_USE          = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 # ---------------------------------------------------------------- floorplan
 # The core is sized for the final design, which grows from the synthesized
-# cells by scan, the tree and repair: 382 rows at 4:1 give 42,550 um2 of
-# core and 43,670 um2 of die, within the 43,700 um2 die goal.
-CORE_UTILIZATION        = 40.96
+# cells by scan, the tree and repair. 377 rows at 4:1 give 41,445 um2 of
+# core for 48.0% to 48.5% utilization, and 42,549 um2 of die.
+CORE_ROWS               = 377
 CORE_ASPECT             = 4
 ROW_HEIGHT              = 0.27
 

@@ -1,5 +1,5 @@
 # ============================================================================
-# floorplan.tcl : 4:1 core sized from the synthesized area
+# floorplan.tcl : 4:1 core of a set number of rows
 # ============================================================================
 
 source [file join [file dirname [info script]] open.tcl]
@@ -28,12 +28,11 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The core holds cells and macros at the target utilization, with a height
-# of whole rows and a width of four heights.
+# The core is a whole number of rows high and four heights wide. The row
+# count is derived in the specification from a trial run's final area.
 set row_height $::env(ROW_HEIGHT)
 set aspect     $::env(CORE_ASPECT)
-set core_area  [expr {($cell_area + $macro_area) / ($::env(CORE_UTILIZATION) / 100.0)}]
-set rows       [expr {round(sqrt($core_area / $aspect) / $row_height)}]
+set rows       $::env(CORE_ROWS)
 set height     [expr {$rows * $row_height}]
 set width      [expr {$aspect * $height}]
 
@@ -42,7 +41,7 @@ set margin [expr {4 * $row_height}]
 
 utl::report "Synthesized cell area [format %.1f $cell_area] um2, macro area [format %.1f $macro_area] um2"
 utl::report "Core [format %.2f $width] x [format %.2f $height] um, $rows rows,\
-  utilization [format %.2f [expr {100.0 * ($cell_area + $macro_area) / ($width * $height)}]]%"
+  synthesized cells and macros [format %.2f [expr {100.0 * ($cell_area + $macro_area) / ($width * $height)}]]%"
 
 initialize_floorplan -site $::env(PLACE_SITE) \
   -die_area  [list 0 0 [expr {$width + 2 * $margin}] [expr {$height + 2 * $margin}]] \

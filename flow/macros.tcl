@@ -63,11 +63,19 @@ foreach {name orient} $order {
 }
 
 # ---------------------------------------------------------------- placement
-# The row is centred on the core and sits on the north edge, with its
-# bottom on a row boundary so that the rows below stay whole.
-set centre [expr {([$core xMin] + [$core xMax]) / 2}]
-set x [expr {$centre - $row_width / 2}]
-set x [expr {[$core xMin] + (($x - [$core xMin]) / $site_width) * $site_width}]
+# The row's west end is fixed at 110.808 um from the die's west edge, where
+# release 1.0 placed it, because the input pins over the row and the blocks
+# to the north are pinned to it. The core's width changes at its east end.
+# The row sits on the north edge, with its bottom on a row boundary so that
+# the rows below stay whole.
+set row_west [to_dbu 110.808]
+if {($row_west - [$core xMin]) % $site_width != 0} {
+  utl::error FLW 4 "macro row west end is off the site grid"
+}
+if {$row_west + $row_width > [$core xMax]} {
+  utl::error FLW 5 "macro row does not fit inside the core"
+}
+set x $row_west
 
 # M4 tracks of the floorplan, and the centre of the lowest M4 pin of each
 # master's signal pins above its bottom edge (the same for both masters).

@@ -58,17 +58,26 @@ foreach inst [$block getInsts] {
 place_row [concat in_valid [bus in_data 128] in_ready] M5 north $west_end $east_end
 
 # ---------------------------------------------------------------- south
-# Output pins are centred below the output unit, one micron apart.
+# Output pins are one micron apart, centred at x = 207.36 um, the centre of
+# release 1.0's core, so that they keep their place when the core narrows.
 set names  [concat out_valid [bus out_data 64] out_ready]
-set centre [expr {([$core xMin] + [$core xMax]) / 2}]
+set centre [expr {round(207.36 * $dbu)}]
 set half   [expr {[llength $names] * $dbu / 2}]
 place_row $names M5 south [expr {$centre - $half}] [expr {$centre + $half}]
 
 # ---------------------------------------------------------------- west
 # Clock, reset and test pins at the west end, north to south, with the two
-# clocks at the middle of the edge.
+# clocks at the middle of the edge. They are spread over y = 1.08 to
+# 104.22 um, release 1.0's core, and the top pin must stay below the core's
+# north edge.
 set names [concat [lreverse [bus scan_in 16]] scan_en test_mode test_rst_n test_clk \
                   core_clk core_rst_n [bus scan_out 16]]
-place_row [lreverse $names] M4 west [$core yMin] [$core yMax]
+set west_from [expr {round(1.08 * $dbu)}]
+set west_to   [expr {round(104.22 * $dbu)}]
+set top_pin   [expr {$west_from + ([llength $names] - 0.5) * ($west_to - $west_from) / double([llength $names])}]
+if {$top_pin > [$core yMax]} {
+  utl::error FLW 10 "west pins reach above the core's north edge"
+}
+place_row [lreverse $names] M4 west $west_from $west_to
 
 save_stage 2_3_pins

@@ -27,9 +27,28 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -off
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.256 -pitch 10.8 -offset 1.000
 
 # Each 16 um bump pad on a 50 um grid must cover straps of both nets,
-# so M9 carries a VDD and VSS pair every 10 um.
+# so M9 carries a VSS and VDD pair every 10 um.
 add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 2.000 -pitch 10.0 -offset 2.000
-add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 2.000 -pitch 10.0 -offset 2.000
+
+# The bump array is centred on the die, with as many 50 um columns as the
+# die's width holds. A pad covers two straps of each net when its centre is
+# 6.8 um east of a VSS strap (VSS at s, VDD at s + 3.6, VSS at s + 10, VDD
+# at s + 13.6 um), so the M9 pairs take their phase from the first column.
+# Counted from the core's west edge, the bumps lost their east column once
+# the core narrowed below 379 rows.
+set die        [$block getDieArea]
+set die_width  [expr {double([$die xMax] - [$die xMin]) / $dbu}]
+set bump_pitch $::env(BUMP_PITCH)
+set columns    [expr {int($die_width / $bump_pitch) + 1}]
+set first_bump [expr {[$die xMin] / double($dbu) + ($die_width - ($columns - 1) * $bump_pitch) / 2.0}]
+set m9_offset  [expr {fmod($first_bump - 6.8 - [$core xMin] / double($dbu), 10.0)}]
+if {$m9_offset < 0} {
+  set m9_offset [expr {$m9_offset + 10.0}]
+}
+set m9_offset [format %.3f $m9_offset]
+utl::report "Bump array: $columns columns from x = [format %.3f $first_bump] um, M9 pairs at offset $m9_offset um"
+
+add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 2.000 -pitch 10.0 -offset $m9_offset
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -50,18 +69,12 @@ pdngen
 
 # ---------------------------------------------------------------- bumps
 # Two bump rows 50 um apart, centred on the core's height, with VDD and VSS
-# alternating along each row and between the rows.
-set pitch    [expr {$::env(BUMP_PITCH) * $dbu}]
-set centre_x [expr {([$core xMin] + [$core xMax]) / 2}]
+# alternating along each row and between the rows. Every pad centre must
+# sit 6.8 um east of a VSS strap on M9.
+set pitch    [expr {round($bump_pitch * $dbu)}]
+set first_x  [expr {round($first_bump * $dbu)}]
 set centre_y [expr {([$core yMin] + [$core yMax]) / 2}]
-set first_x  [expr {$centre_x - (($centre_x - [$core xMin]) / $pitch) * $pitch}]
 
-# Each 16 um pad must cover two M9 straps of each net: a VSS strap at s, VDD
-# at s + 3.6, VSS at s + 10 and VDD at s + 13.6 um, so the pad's centre sits
-# at s + 6.8 um. Centred on the core alone, a VDD pad covered one VDD strap
-# and a VSS pad two (81 against 162 feed points in full_03), and VDD read
-# 2.62% of static drop at sign-off. Move the first bump east onto the next
-# such centre; the 50 um pitch keeps every bump on one.
 set vss_strap {}
 foreach swire [[$block findNet VSS] getSWires] {
   foreach box [$swire getWires] {
@@ -76,19 +89,17 @@ if {[llength $vss_strap] == 0} {
 set strap_pitch [expr {round(10.0 * $dbu)}]
 set offset      [expr {round(6.8 * $dbu)}]
 set strap_0     [tcl::mathfunc::min {*}$vss_strap]
-set phase       [expr {($first_x - $strap_0 - $offset) % $strap_pitch}]
-if {$phase != 0} {
-  set first_x [expr {$first_x + $strap_pitch - $phase}]
+if {($first_x - $strap_0 - $offset) % $strap_pitch != 0} {
+  utl::error FLW 32 "first bump at [expr {$first_x / double($dbu)}] um is out of phase with the M9 straps"
 }
 
 set bumps [open $flow_dir/bumps.txt w]
 foreach row {0 1} {
   set y [expr {$centre_y + ($row - 0.5) * $pitch}]
-  set column 0
-  for {set x $first_x} {$x <= [$core xMax]} {set x [expr {$x + $pitch}]} {
+  for {set column 0} {$column < $columns} {incr column} {
+    set x   [expr {$first_x + $column * $pitch}]
     set net [expr {($row + $column) % 2 == 0 ? "VDD" : "VSS"}]
     puts $bumps [format "%s %.3f %.3f" $net [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-    incr column
   }
 }
 close $bumps
