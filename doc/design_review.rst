@@ -19,6 +19,11 @@ The revision of the plan after the first full pass was reviewed in the same
 way and gave DR10 to DR13. DR10 did not hold as stated but showed a missing
 bound, and DR11 was already handled in the design.
 
+Release 1.0 was then read against the requirements, and the job that takes
+its outline to 48% (release 1.1) was reviewed once for faults at limits and
+across the change of outline. It gave DR14 to DR19 (section 3), and the job
+carries every fix.
+
 2 Faults and fixes
 ==================
 
@@ -127,3 +132,55 @@ tree. Its ``VSS`` drop of 2.46% against 2.4% passed on the final outline in
 full_03 (2.26%). The ``VDD`` drop, 2.62% there, passed in full_05 (2.18%,
 ``VSS`` 2.16%) once each bump pad covered two M9 straps of its net, and in
 full_07 (2.213%, ``VSS`` 2.257%).
+
+3 Review of release 1.0 and of the area recovery job
+====================================================
+
+The table gives each case found in release 1.0 and in the job that resizes
+its core, in the same form as section 2. The checks shown failing on bad
+inputs are recorded in checks_1_1, and the job's own run in release_1.1.
+
+===== ======================================== ====== ========================================= ==========================================
+Id    Failing case                             Sev.   Fix                                       Covered by
+===== ======================================== ====== ========================================= ==========================================
+DR14  Release 1.0 fills 46.91% of its core,    high   ``scripts/check_cells.tcl`` fails below   ``scripts/check_cells.tcl`` shown failing
+      short of the required 48% and of the            48.0% and above 48.5%, and the core is    below and above the band in checks_1_1,
+      specification's 47% to 48%. The                 377 rows, sized for that band.            and its figure in the release_1.1 run
+      utilization check failed only above 48%,                                                  record.
+      so it passed a die larger than the
+      target.
+DR15  The bump columns were counted from       high   The bump array is centred on the die with Bumps and feed points per net against
+      x = 9.88 um and stopped at the core's           as many 50 um columns as its width holds, release 1.0's, and the sign-off IR check,
+      east edge. At about 377 rows the ninth          and the M9 strap pairs take their phase   in the release_1.1 run record.
+      column (x = 409.88 um) is lost, so 18           from the first column, so nine columns a
+      bumps become 16, and lane 1 and filter          row lie over the die.
+      intra at the east end lie 80 to 100 um
+      from a bump of either net, with ``VSS``
+      already at 2.257% against 2.4%.
+DR16  The committed IR feed points were        high   ``make signoff`` and CI regenerate the    The feed point comparison of
+      generated from a build but never                feed points from the run's own power      ``make signoff`` and CI, shown failing on
+      compared with one. Written at one row           stage and fail on any difference from the a stale copy in checks_1_1.
+      count and built at another, sign-off            committed ones.
+      counts bumps that the block does not
+      have.
+DR17  The macro row was centred on the core    medium The macro row keeps its x positions and   Pin and macro positions against
+      and the west pins were spread over its          the pins keep their offsets along each    release 1.0's in the release_1.1 run
+      height, so a narrower core moved the            edge, as in release 1.0. The width comes  record.
+      macros and every pin by about 2 um, and         off the east end.
+      the neighbours of eight arrays would
+      need new pins.
+DR18  The read at global routing left out data medium Slew and capacitance are read at global   The global routing reads (slew,
+      slew and capacitance, and its test-mode         routing, and test-mode hold at FF and the capacitance) and the routed, extracted
+      hold at FF is a placement estimate that         SE slew on the routed, extracted block    reads before the ECO stage (test-mode hold
+      has read tens of ps optimistic.                 before the ECO stage.                     at FF, SE slew) in the release_1.1 run
+      Release 1.0 signed off with hold margins                                                  record.
+      of +4.9 ps (shift) and +6.1 ps (capture)
+      and an SE slew of 0.3148 ns against
+      0.32 ns.
+DR19  CI's floorplan check compared the        medium ``scripts/check_floorplan.tcl`` compares  ``scripts/check_floorplan.tcl`` in CI,
+      outline with the flow's own utilization         rows, core and die with the outline       shown failing on a differing row setting
+      setting, so any setting passed.                 derived in "Mealybug-IMD ime_array        (380 rows) in checks_1_1.
+                                                      specification", section 8.1, and the
+                                                      macro row and pins with release 1.0's
+                                                      positions.
+===== ======================================== ====== ========================================= ==========================================

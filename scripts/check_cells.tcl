@@ -2,8 +2,9 @@
 # check_cells.tcl : SLVT share and utilization of a database
 # ============================================================================
 
-set slvt_limit        35.0
-set utilization_limit 48.0
+set slvt_limit       35.0
+set utilization_low  48.0
+set utilization_high 48.5
 
 if {[info exists ::env(ODB)]} {
   set database $::env(ODB)
@@ -103,15 +104,18 @@ if {$cells == 0} {
 # ---------------------------------------------------------------- utilization
 set core_area   [area [$block getCoreArea]]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-set words [format "utilization %.2f%% ((%.1f um2 cells + %.1f um2 macros) / %.1f um2 core), target %.0f%%" \
-  $utilization $cell_area $macro_area $core_area $utilization_limit]
+set parts [format "(%.1f um2 cells + %.1f um2 macros) / %.1f um2 core" $cell_area $macro_area $core_area]
 puts [format "area       %.1f um2 of counted cells, %.1f um2 of taps, end caps and ties" \
   [expr {$cell_area - $physical_area}] $physical_area]
-if {$utilization > $utilization_limit} {
-  puts "CELLS FAIL $words"
+if {$utilization < $utilization_low} {
+  puts [format "CELLS FAIL utilization %.2f%% below %.1f%%, %s" $utilization $utilization_low $parts]
+  incr failures
+} elseif {$utilization > $utilization_high} {
+  puts [format "CELLS FAIL utilization %.2f%% above %.1f%%, %s" $utilization $utilization_high $parts]
   incr failures
 } else {
-  puts "CELLS PASS $words"
+  puts [format "CELLS PASS utilization %.2f%% within %.1f%% to %.1f%%, %s" \
+    $utilization $utilization_low $utilization_high $parts]
 }
 
 # ---------------------------------------------------------------- verdict

@@ -2,6 +2,24 @@
 # check_floorplan.tcl : floorplan and scan rules on a placed database
 # ============================================================================
 
+# outline from "Mealybug-IMD ime_array specification", section 8.1
+set core_rows   377
+set row_height  0.27
+set core_x      1.08
+set core_y      1.08
+set core_width  407.16
+set core_height 101.79
+set die_width   409.32
+set die_height  103.95
+set die_goal    43700.0
+
+# The macro row and the output and west pins stay where release 1.0 put
+# them, because the neighbours of every array are pinned to them.
+set macro_row_west   110.808
+set output_centre    207.36
+set west_pins_bottom 1.08
+set west_pins_top    104.22
+
 read_db $::env(FLOW_DIR)/$::env(STAGE).odb
 
 set block [ord::get_db_block]
@@ -28,22 +46,58 @@ proc area {box} {
 }
 
 # ---------------------------------------------------------------- outline
+# A figure matches when it is off by less than one database unit.
+proc differs {value microns} {
+  return [expr {abs($value - $microns * $::dbu) >= 1}]
+}
+
 set width  [expr {[$core xMax] - [$core xMin]}]
 set height [expr {[$core yMax] - [$core yMin]}]
-set row_height [expr {round($::env(ROW_HEIGHT) * $dbu)}]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set outline_failures $failures
 
-if {$height % $row_height} {
-  fail "core height [um $height] um is not a whole number of [um $row_height] um rows"
-} elseif {abs($width - $::env(CORE_ASPECT) * $height) > $site_width} {
+set row_bottoms {}
+set row_heights {}
+foreach row [$block getRows] {
+  lappend row_bottoms [lindex [$row getOrigin] 1]
+  lappend row_heights [[$row getSite] getHeight]
+}
+set row_count [llength [lsort -unique -integer $row_bottoms]]
+set row_heights [lsort -unique -integer $row_heights]
+if {$row_count != $core_rows} {
+  fail "$row_count rows, specified $core_rows"
+}
+if {[llength $row_heights] != 1 || [differs [lindex $row_heights 0] $row_height]} {
+  fail "rows of [join [lmap value $row_heights {um $value}] {, }] um, specified $row_height um"
+}
+
+if {[differs [$core xMin] $core_x] || [differs [$core yMin] $core_y]} {
+  fail "core starts at ([um [$core xMin]], [um [$core yMin]]) um, specified ($core_x, $core_y) um"
+}
+if {[differs $width $core_width] || [differs $height $core_height]} {
+  fail "core is [um $width] x [um $height] um, specified $core_width x $core_height um"
+}
+if {abs($width - $::env(CORE_ASPECT) * $height) > $site_width} {
   fail "core is [um $width] x [um $height] um, not $::env(CORE_ASPECT):1"
-} else {
-  pass "core [um $width] x [um $height] um, $::env(CORE_ASPECT):1, [expr {$height / $row_height}] rows"
+}
+
+set die_x [expr {[$die xMax] - [$die xMin]}]
+set die_y [expr {[$die yMax] - [$die yMin]}]
+if {[differs $die_x $die_width] || [differs $die_y $die_height]} {
+  fail "die is [um $die_x] x [um $die_y] um, specified $die_width x $die_height um"
+}
+if {[area $die] > $die_goal} {
+  fail "die is [format %.1f [area $die]] um2, over the $die_goal um2 goal"
+}
+
+if {$failures == $outline_failures} {
+  pass "core [um $width] x [um $height] um at ([um [$core xMin]], [um [$core yMin]]),\
+    $row_count rows of $row_height um, $::env(CORE_ASPECT):1"
+  pass "die [um $die_x] x [um $die_y] um, [format %.1f [area $die]] um2 against $die_goal um2"
 }
 
 # ---------------------------------------------------------------- utilization
-# The core is sized from the synthesized cell area, which the floorplan
-# stage keeps on the block. Placed cells and taps are reported beside it.
+# The outline is fixed, so the figure is reported and not judged.
 set macro_area 0.0
 set placed_area 0.0
 foreach inst [$block getInsts] {
@@ -61,13 +115,8 @@ if {$property eq "NULL"} {
 } else {
   set utilization [expr {100.0 * ([$property getValue] + $macro_area) / $core_area}]
   set placed      [expr {100.0 * ($placed_area + $macro_area) / $core_area}]
-  set words "utilization [format %.2f $utilization]% of synthesized cells and macros\
+  puts "note utilization [format %.2f $utilization]% of synthesized cells and macros\
     (placed cells, taps and macros [format %.2f $placed]%)"
-  if {abs($utilization - $::env(CORE_UTILIZATION)) > 1.0} {
-    fail "$words, target $::env(CORE_UTILIZATION)% within one point"
-  } else {
-    pass $words
-  }
 }
 
 # ---------------------------------------------------------------- macros
@@ -125,8 +174,13 @@ foreach {name orient} $planned {
                                [expr {[$box xMax] + $east}] [expr {[$box yMax] + $halo}]]
   incr index
 }
+set first [$block findInst u_edge.u_above0.u_macro]
+if {$first ne "NULL" && [differs [[$first getBBox] xMin] $macro_row_west]} {
+  fail "macro row starts at x = [um [[$first getBBox] xMin]] um, not $macro_row_west um"
+}
 if {$failures == $macro_failures} {
-  pass "eight macros upright in one row on the north edge, pins facing their channels"
+  pass "eight macros upright in one row on the north edge from x = $macro_row_west um,\
+    pins facing their channels"
 }
 
 # Rows and fixed cells must clear the keep-outs at every stage. Movable
@@ -172,12 +226,20 @@ foreach {name keepout} $keepouts {
 }
 
 set misplaced {}
+set output_x {}
+set west_y {}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   if {[$bterm getSigType] in {POWER GROUND}} {
     continue
   }
   set box [$bterm getBBox]
+  if {[string match out_* $name]} {
+    lappend output_x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+  }
+  if {[$box xMin] == [$die xMin]} {
+    lappend west_y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+  }
   if {[$box yMax] == [$die yMax]} {
     set side north
   } elseif {[$box yMin] == [$die yMin]} {
@@ -202,6 +264,39 @@ if {[llength $misplaced]} {
   fail "[llength $misplaced] pins off their planned edge: [lrange $misplaced 0 5]"
 } else {
   pass "[llength [$block getBTerms]] pins on their planned edges"
+}
+
+# Each row of pins is spread evenly and then snapped to its layer's
+# tracks, so its ends are held to one track pitch.
+set tech [ord::get_db_tech]
+set south_pitch [[$tech findLayer M5] getPitch]
+set west_pitch  [[$tech findLayer M4] getPitch]
+set pin_failures $failures
+
+if {[llength $output_x] < 2} {
+  fail "[llength $output_x] output pins on the die"
+} else {
+  set centre [expr {([tcl::mathfunc::min {*}$output_x] + [tcl::mathfunc::max {*}$output_x]) / 2.0}]
+  if {abs($centre - $output_centre * $dbu) > $south_pitch} {
+    fail "output pins centred at x = [um $centre] um, not $output_centre um"
+  }
+}
+
+if {[llength $west_y] < 2} {
+  fail "[llength $west_y] pins on the west edge"
+} else {
+  set lowest  [tcl::mathfunc::min {*}$west_y]
+  set highest [tcl::mathfunc::max {*}$west_y]
+  set step    [expr {($highest - $lowest) / ([llength $west_y] - 1)}]
+  set bottom  [expr {$lowest - $step / 2}]
+  set top     [expr {$highest + $step / 2}]
+  if {abs($bottom - $west_pins_bottom * $dbu) > $west_pitch || abs($top - $west_pins_top * $dbu) > $west_pitch} {
+    fail "west pins span y = [um $bottom] to [um $top] um, not $west_pins_bottom to $west_pins_top um"
+  }
+}
+
+if {$failures == $pin_failures} {
+  pass "output pins centred at x = [um $centre] um, west pins over y = [um $bottom] to [um $top] um"
 }
 
 # ---------------------------------------------------------------- layers

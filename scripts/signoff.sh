@@ -63,6 +63,12 @@ check clock_skew  env STAGE=6_final SPEF=$flow/6_final.spef REPORT=$out/clock_sk
 check floorplan   env STAGE=6_final $openroad_check scripts/check_floorplan.tcl
 check scan_rules  env SCAN_DB=$flow/6_final.odb SCAN_CHAINS=$flow/scan_chains.txt $openroad_check scripts/check_scan.tcl
 
+# IR feed points
+# make signoff has already brought the power stage up to date, so this only
+# regenerates and compares. flow/config.mk overrides an exported NUM_CORES,
+# so it is given on the command line.
+check power_sources make --no-print-directory NUM_CORES=4 check-power-sources
+
 wait $simulations
 
 # ---------------------------------------------------------------- verdict

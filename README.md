@@ -130,5 +130,7 @@ project's own checks (scripts/signoff.sh); its first run, or one with
 runs/signoff.csv, and `SIGNOFF_RELEASE=1` adds the release bars. `ECO_ROUNDS=0` on any of them passes the routed database
 to fill with only the router's marked nets rerouted; the default is one ECO
 round, which full_07 ran. `make power-sources` regenerates
-the IR feed points in signoff/ime_array.power.toml. `build/` holds every
+the IR feed points in signoff/ime_array.power.toml, and
+`make check-power-sources`, which CI and `make signoff` run, fails when the
+build's own power stage gives different ones. `build/` holds every
 run and is never committed.
