@@ -255,6 +255,29 @@ check-power-sources: $(FLOW)/2_4_power.odb
 	  > $(LOGS)/power_sources.log 2>&1 || { tail -20 $(LOGS)/power_sources.log; exit 1; }
 	@$(PYTHON_EXE) scripts/check_power_sources.py $(FLOW)/power_sources.toml $(POWER_SOURCES)
 
+# ---------------------------------------------------------------- early reads
+# Before detailed routing: the static IR drop at a fixed toggle rate, and
+# slack, slew and capacitance in every mode, one corner a session (make
+# reads READ_STAGE=5_1_grt; READ_SPEF for an extracted database).
+READ_STAGE ?= 5_1_grt
+READ_SPEF  ?=
+READ_CASES := func.slow shift.slow capture.slow func.fast shift.fast capture.fast func.typical
+
+.PHONY: ir-estimate reads
+ir-estimate: $(FLOW)/$(READ_STAGE).odb
+	@mkdir -p $(LOGS)
+	@$(RUN_ENV) DATABASE=$(FLOW)/$(READ_STAGE).odb BUMPS=$(FLOW)/bumps.txt SPEF='$(READ_SPEF)' \
+	  IR_ESTIMATE_DIR=$(FLOW)/reports/ir_$(READ_STAGE) $(RUN_TCL) scripts/ir_estimate.tcl 2>&1 | tee $(LOGS)/ir_$(READ_STAGE).log
+
+reads: $(FLOW)/$(READ_STAGE).odb
+	@mkdir -p $(LOGS)
+	@for case in $(READ_CASES); do \
+	  $(RUN_ENV) STAGE=$(READ_STAGE) READ_MODE=$${case%.*} READ_CORNER=$${case#*.} READ_SPEF='$(READ_SPEF)' \
+	    $(RUN_TCL) scripts/read_timing.tcl > $(LOGS)/read_$(READ_STAGE)_$$case.log 2>&1 \
+	    || { tail -20 $(LOGS)/read_$(READ_STAGE)_$$case.log; exit 1; }; \
+	  grep -A3 "^$(READ_STAGE) " $(LOGS)/read_$(READ_STAGE)_$$case.log; \
+	done
+
 # ---------------------------------------------------------------- checks
 # The floorplan and scan rules, on the newest placed database.
 CHECK_STAGE ?= 3_place

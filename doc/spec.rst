@@ -371,20 +371,25 @@ too.
 The supplies are VDD and VSS. M1 and M2 carry the cell rails, M5 to M7 the
 intermediate straps and M8 and M9 the top straps, fed from a bump array of 50
 um pitch with VDD and VSS alternating in a checkerboard. Two bump rows, 50 um
-apart, are centred on the core's height, at 26.975 and 76.975 um. The
-array is centred on the die, with as many columns as the die's width holds:
-nine from x = 4.66 to 404.66 um. Each bump feeds its rail's M9 straps
+apart, are centred on the core's height, at 26.975 and 76.975 um, with
+nine bumps each from x = 9.22 um. Each bump feeds its rail's M9 straps
 inside a 16 um square pad, and sits 6.8 um east of a VSS strap, so that the
 pad covers two straps of each net where the grid reaches under it. The M9
 pairs therefore take their phase from the first column (VSS strap centres
-at 7.86 um and every 10 um after). Release 1.0 counted its columns from x =
-9.88 um up to the core's east edge, which below 379 rows would have lost the
-ninth column and two of the 18 bumps. The bumps of the two end columns
-cover one strap of their own net (both ``VDD`` bumps of row 0 and the west
-``VSS`` bump of row 1), so the block has 144 ``VDD`` and 153 ``VSS`` feed
-points, against 153 and 162 in release 1.0. Centred on the core alone, a
-VDD pad covered one VDD strap and a VSS pad two, and the VDD drop read
-2.62% against 2.4% (full_03). Signals use M2 to M7 only. The table gives the grid as
+at 2.42 um and every 10 um after). The array keeps release 1.0's first
+column (9.88 um) where the die is wide enough, and otherwise starts just far
+enough west for the ninth column's centre to lie 0.1 um inside the die: at
+377 rows that is 0.66 um west of release 1.0's array. Counted from the
+core's west edge up to its east edge, as in release 1.0, the array would
+have lost its ninth column below 379 rows, and two of its 18 bumps. In the
+trial run full_08a the array was centred on the die (from x = 4.66 um),
+three of the four end pads covered one strap of their net (144 ``VDD`` and
+153 ``VSS`` feed points), and the static drop estimated at global routing
+rose by 4% on ``VDD`` and 8% on ``VSS`` against release 1.0's. The two bumps of the east
+column cover one strap of their net, so the block has 153 ``VDD`` and 153
+``VSS`` feed points, against 153 and 162 in release 1.0. Centred on the
+core alone, a VDD pad covered one VDD strap and a VSS pad two, and the VDD
+drop read 2.62% against 2.4% (full_03). Signals use M2 to M7 only. The table gives the grid as
 built. Widths, spacings and pitches are in um, and the spacing is the gap
 between the VDD and VSS straps of a pair.
 

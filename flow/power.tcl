@@ -30,17 +30,22 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.256 -pitch 10.8 -off
 # so M9 carries a VSS and VDD pair every 10 um.
 add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 2.000 -pitch 10.0 -offset 2.000
 
-# The bump array is centred on the die, with as many 50 um columns as the
-# die's width holds. A pad covers two straps of each net when its centre is
-# 6.8 um east of a VSS strap (VSS at s, VDD at s + 3.6, VSS at s + 10, VDD
-# at s + 13.6 um), so the M9 pairs take their phase from the first column.
-# Counted from the core's west edge, the bumps lost their east column once
-# the core narrowed below 379 rows.
+# A pad covers two straps of each net when its centre is 6.8 um east of a
+# VSS strap (VSS at s, VDD at s + 3.6, VSS at s + 10, VDD at s + 13.6 um),
+# so the M9 pairs take their phase from the bump array. The array keeps
+# release 1.0's first column at x = 9.88 um where the die is wide enough,
+# and otherwise starts just far enough west for the last column's centre to
+# lie 0.1 um inside the die, so that every column stays over the block and
+# the west pads keep both straps of their net. Counted from the core's west
+# edge up to its east edge, the array lost its ninth column below 379 rows.
+# Centred on the die instead (first column at 4.66 um for 377 rows), it
+# raised the estimated drop of the SRAM band by 4% on VDD and 8% on VSS.
 set die        [$block getDieArea]
+set die_west   [expr {[$die xMin] / double($dbu)}]
 set die_width  [expr {double([$die xMax] - [$die xMin]) / $dbu}]
 set bump_pitch $::env(BUMP_PITCH)
-set columns    [expr {int($die_width / $bump_pitch) + 1}]
-set first_bump [expr {[$die xMin] / double($dbu) + ($die_width - ($columns - 1) * $bump_pitch) / 2.0}]
+set columns    [expr {int(($die_width - 0.1) / $bump_pitch) + 1}]
+set first_bump [expr {$die_west + min(9.88, $die_width - 0.1 - ($columns - 1) * $bump_pitch)}]
 set m9_offset  [expr {fmod($first_bump - 6.8 - [$core xMin] / double($dbu), 10.0)}]
 if {$m9_offset < 0} {
   set m9_offset [expr {$m9_offset + 10.0}]

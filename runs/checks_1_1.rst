@@ -79,8 +79,9 @@ because the pin placer moves them onto tracks (207.372 um against 207.36).
 own 2_4_power.odb with scripts/bump_sources.tcl and compares them with
 signoff/ime_array.power.toml. CI runs it in ``make ci-flow`` and
 ``make signoff`` runs it as an own check. Given release 1.0's committed
-file (``POWER_SOURCES`` pointing at a copy of it) against the 377-row
-floorplan it fails:
+file (``POWER_SOURCES`` pointing at a copy of it) against the first 377-row
+floorplan, whose bump array was centred on the die (trial full_08a, 144
+``VDD`` and 153 ``VSS`` feed points), it fails:
 
 ::
 
@@ -91,6 +92,8 @@ floorplan it fails:
     generated    ["M9", 11.460, 18.975],
     committed    ["M9", 16.680, 19.650],
 
-With the regenerated file it prints ``power sources match`` and exits 0.
+With the file regenerated from that floorplan it printed ``power sources
+match`` and exited 0. The array was then moved to its final phase (153 and
+153 feed points), and the committed file was regenerated again.
 A missing or truncated file, or a point without three values, exits 2, and
 a missing power stage database stops the generator.
