@@ -9,8 +9,8 @@ Mealybug-IMD ime_array integration
 1 Design
 ========
 
-``ime_array`` is one flat hard block in ASAP7, 414.72 x 105.30 um
-(43,670 um2), with eight SRAM macros in a row on its north edge. It runs
+``ime_array`` is one flat hard block in ASAP7, 409.32 x 103.95 um
+(42,549 um2), with eight SRAM macros in a row on its north edge. It runs
 ``core_clk`` at 943 ps at SS, 0.63 V, 100 C, and takes ``test_clk`` at
 1.25 ns for scan test. The block's function, ports and packets are given
 in the documents "Mealybug-IMD intra mode estimation array" and
@@ -95,8 +95,9 @@ clock arrival that sign-off used.
 3 Outline and pins
 ==================
 
-The die is 414.72 x 105.30 um with its origin at the lower left corner.
-The core inside it is 412.56 x 103.14 um, 382 rows of 0.27 um, with a
+The die is 409.32 x 103.95 um with its origin at the lower left corner,
+and the LEF abstract has that size. The core inside it is 407.16 x 101.79
+um, 377 rows of 0.27 um, with a
 margin of 1.08 um on every side. The macro row stands from 60.48 to
 102.48 um in y, and from 110.81 to 303.85 um in x.
 
@@ -344,9 +345,8 @@ M8      horizontal   1.600    2.000     10.0     top straps, supply pins of the 
 M9      vertical     1.600    2.000     10.0     top straps and supply pins, under the bumps
 ======= ============ ======== ========= ======== ==========================================
 
-The M9 ``VSS`` straps start at x = 2.28 um and the ``VDD`` straps at
-x = 5.88 um, and both repeat every 10 um across the block, 42 ``VSS`` and
-41 ``VDD`` straps in all. The M8 straps repeat every 10 um in y in the
+The M9 ``VSS`` straps start at x = 1.62 um and the ``VDD`` straps at
+x = 5.22 um, and both repeat every 10 um across the block, 41 of each. The M8 straps repeat every 10 um in y in the
 same way. Signals use M2 to M7, and no signal wire of the block is on M8
 or M9.
 
@@ -362,15 +362,20 @@ own net's M9 straps.
 ====== ============ ========================================== ====================
 Row    y (um)       x (um)                                     First bump
 ====== ============ ========================================== ====================
-0      27.65        9.88 to 409.88, every 50                   ``VDD`` at 9.88
-1      77.65        9.88 to 409.88, every 50                   ``VSS`` at 9.88
+0      26.975       9.22 to 409.22, every 50                   ``VDD`` at 9.22
+1      76.975       9.22 to 409.22, every 50                   ``VSS`` at 9.22
 ====== ============ ========================================== ====================
 
-Each row has nine bumps, so the block takes nine ``VDD`` and nine ``VSS``
-bumps. Each pad lies over two M9 straps of its own net, 10 um apart (the
-last ``VDD`` bump of row 0 over one, where the grid ends): 153 ``VDD`` and
-162 ``VSS`` feed points in the committed power sources. The chip's bump array must land on these positions, or the block's
-IR analysis no longer holds.
+The array's phase against the block is set by the first column, 9.22 um
+from the die's west edge, so that the ninth column's centre lies 0.1 um
+inside the east edge and its pads reach 7.9 um beyond it, over the
+neighbour. Each row has nine bumps, so the block takes nine ``VDD`` and
+nine ``VSS`` bumps. Each pad lies over two M9 straps of its own net, 10 um
+apart, except the two pads of the east column, which lie over one where
+the grid ends: 153 ``VDD`` and 153 ``VSS`` feed points in the committed
+power sources. Release 1.0's block, 5.40 um wider, had its first column at
+9.88 um and 153 and 162 feed points. The chip's bump array must land on
+these positions, or the block's IR analysis no longer holds.
 
 6.3 Power and IR drop
 ---------------------

@@ -387,7 +387,12 @@ three of the four end pads covered one strap of their net (144 ``VDD`` and
 153 ``VSS`` feed points), and the static drop estimated at global routing
 rose by 4% on ``VDD`` and 8% on ``VSS`` against release 1.0's. The two bumps of the east
 column cover one strap of their net, so the block has 153 ``VDD`` and 153
-``VSS`` feed points, against 153 and 162 in release 1.0. Centred on the
+``VSS`` feed points, against 153 and 162 in release 1.0. The M8 pairs
+are placed so that a ``VSS`` strap runs along the top of the core, over the
+SRAM row (``VSS`` strap centres at y = 1.98 um and every 10 um after, up to
+101.98 um). With release 1.0's M8 offset the top ``VSS`` strap no longer
+fitted under the lower core edge of 377 rows, and the estimated ``VSS``
+drop rose by 9% (full_08b). Centred on the
 core alone, a VDD pad covered one VDD strap and a VSS pad two, and the VDD
 drop read 2.62% against 2.4% (full_03). Signals use M2 to M7 only. The table gives the grid as
 built. Widths, spacings and pitches are in um, and the spacing is the gap

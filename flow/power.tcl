@@ -27,8 +27,14 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -off
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.256 -pitch 10.8 -offset 1.000
 
 # Each 16 um bump pad on a 50 um grid must cover straps of both nets,
-# so M9 carries a VSS and VDD pair every 10 um.
-add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 2.000 -pitch 10.0 -offset 2.000
+# so M9 carries a VSS and VDD pair every 10 um. The M8 pairs are placed so
+# that a VSS strap runs along the top of the core, over the SRAM row. At 377
+# rows with release 1.0's offset the top VSS strap no longer fitted, and the
+# static VSS drop estimated at global routing rose by 9% against release
+# 1.0's, at the SRAMs and the clock buffers on the north edge.
+set core_height [expr {double([$core yMax] - [$core yMin]) / $dbu}]
+set m8_offset   [format %.3f [expr {fmod($core_height - 0.89, 10.0)}]]
+add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 2.000 -pitch 10.0 -offset $m8_offset
 
 # A pad covers two straps of each net when its centre is 6.8 um east of a
 # VSS strap (VSS at s, VDD at s + 3.6, VSS at s + 10, VDD at s + 13.6 um),
@@ -51,7 +57,7 @@ if {$m9_offset < 0} {
   set m9_offset [expr {$m9_offset + 10.0}]
 }
 set m9_offset [format %.3f $m9_offset]
-utl::report "Bump array: $columns columns from x = [format %.3f $first_bump] um, M9 pairs at offset $m9_offset um"
+utl::report "Bump array: $columns columns from x = [format %.3f $first_bump] um, M9 pairs at offset $m9_offset um, M8 pairs at $m8_offset um"
 
 add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 2.000 -pitch 10.0 -offset $m9_offset
 
