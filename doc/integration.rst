@@ -347,8 +347,8 @@ M9      vertical     1.600    2.000     10.0     top straps and supply pins, und
 
 The M9 ``VSS`` straps start at x = 1.62 um and the ``VDD`` straps at
 x = 5.22 um, and both repeat every 10 um across the block, 41 of each.
-The M8 ``VSS`` straps are centred at y = 1.98 um and the ``VDD`` straps at
-y = 5.58 um, every 10 um, so that a ``VSS`` strap runs along the top of the
+The M8 ``VSS`` straps start at y = 1.18 um and the ``VDD`` straps at
+y = 4.78 um, every 10 um, so that a ``VSS`` strap runs along the top of the
 core over the SRAM row (11 ``VSS`` and 10 ``VDD`` straps). Signals use M2 to M7, and no signal wire of the block is on M8
 or M9.
 
