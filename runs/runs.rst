@@ -46,9 +46,16 @@ full_07   847d157 routed     +15.9 0     +6.4  0        0       5,512     43,670
 full_07   847d157 ECO        +15.6 0     +14.8 0        0       5,760     43,670 um2 19,959 um2
 full_07   847d157 sign-off   +15.6 0     +4.9  0        0       5,760     43,670 um2 19,959 um2
 rel_1.0   87fa597 sign-off   +15.6 0     +4.9  0        0       5,760     43,670 um2 19,959 um2
+full_08a  0f16363 clock tree +30.4 0     +19.4 n/a      n/a     5,444     42,549 um2 19,936 um2
+full_08a  0f16363 global rt. +30.0 0     +17.1 0        n/a     5,827     42,549 um2 19,965 um2
+full_08b  9bc9d61 global rt. +30.0 0     +17.1 0        n/a     5,827     42,549 um2 19,965 um2
 ========= ======= ========== ===== ===== ===== ======== ======= ========= ========== ==========
 
-Records: rel_1.0 (``release_1.0.rst``, release 1.0, one ``make signoff
+Records: full_08 (``full_08.rst``, the eighth pass in the 377-row core,
+which also gives the trials full_08a and full_08b, stopped after global
+routing and in detailed routing for the static drop estimate; their clock
+tree row gives setup and hold after the tree's functional repair and hold
+after the capture stage), rel_1.0 (``release_1.0.rst``, release 1.0, one ``make signoff
 SIGNOFF_RELEASE=1`` on a clean clone, equal to full_07 stage for stage), full_07 (``full_07.rst``, the seventh pass with the gated
 registers timed in shift, through its whole sign-off run, whose only
 failures were the three pending rows with nothing left under them; its

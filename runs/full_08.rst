@@ -1,0 +1,174 @@
+.. ===========================================================================
+.. full_08.rst : eighth full pass, the 377-row outline
+.. ===========================================================================
+
+=========================================
+Run full_08: eighth full pass, 377 rows
+=========================================
+
+1 Run
+=====
+
+Release 1.0 filled 46.91% of a 382-row core, below the 48% that the
+requirements set for die cost. The eighth pass builds the same frozen RTL
+(0da915a) in a core of 377 rows, sized for 48.0% to 48.5% (specification,
+section 8.1), with the macros and pins where release 1.0 had them. Two
+trial runs came first and were stopped once they had shown a fault of the
+power grid; the table gives the three.
+
+========== ======================================== =====================================
+Run        Grid                                     Reached
+========== ======================================== =====================================
+full_08a   bump array centred on the die (first     global routing, then stopped for
+           column 4.66 um), M8 at release 1.0's     the static drop estimate
+           offset
+full_08b   first column 9.22 um, the die's limit    detailed routing, stopped for
+           for release 1.0's phase; M8 as before    the static drop estimate
+full_08    first column 9.22 um; M8 pairs with a    sign-off
+           VSS strap along the core's top edge
+========== ======================================== =====================================
+
+The grid lies above every signal layer, and the three runs placed, built
+the tree and routed globally to the same figures (area, slack and hold
+buffers equal at every stage). Each ran from the same synthesized netlist
+at eight threads, with the flow of the commit named in its section.
+
+2 Outline
+=========
+
+Rows, core and die follow from release 1.0's final area: 19,959 um2 of
+cells, taps and macros, 18 um2 more than at its global routing. In 377 rows
+(41,445 um2 of core) that is 48.16%, and a row moves the figure by about
+0.13 points. The table gives what the outline moved, read from the power
+stage and the tree stage of release 1.0's clean build and of full_08.
+
+========================== ============================== ============================== ==========================
+Item                       Release 1.0                    full_08                        Change
+========================== ============================== ============================== ==========================
+Rows                       382                            377                            -5
+Core                       412.56 x 103.14 um             407.16 x 101.79 um             east edge -5.40 um, north
+                                                                                         edge -1.35 um
+Die                        414.72 x 105.30 um, 43,670 um2 409.32 x 103.95 um, 42,549 um2 -1,121 um2
+Macro row                  x 110.808 to 303.848,          the same                       none
+                           y 60.48 to 102.48
+Signal pins                234                            the same offsets along each    0 of 234 moved (north
+                                                          edge                           pins on the lower edge)
+Row segments               1,232                          1,202                          -30
+Taps and end caps          2,396 + 2,464                  2,376 + 2,404                  -80
+M1, M2 rails (VDD, VSS)    191, 192                       189, 189                       top rails at the new edge
+M5 straps                  78, 77, last at x 411.97       77, 76, last at x 406.57       east end
+M6 straps                  19, 20                         19, 19                         top VSS strap (y 104.19)
+                                                                                         falls outside
+M7 straps                  39, 39                         38, 38                         east end
+M8 straps                  VDD 10 from y 6.68, VSS 11     VDD 10 from y 5.58, VSS 11     -1.10 um in y
+                           from 3.08 (top 103.08)         from 1.98 (top 101.98)
+M9 straps                  VSS 42 from x 3.08, VDD 41     VSS 41 from x 2.42, VDD 41     -0.66 um in x
+                           from 6.68                      from 6.02
+Bumps                      18, first column x 9.88,       18, first column x 9.22,       -0.66 um in x,
+                           rows y 27.65 and 77.65         rows y 26.975 and 76.975       -0.675 um in y
+Feed points VDD, VSS       153, 162                       153, 153                       -9 VSS (east column)
+Placement density          0.60                           0.60                           setting kept
+Test clock cells, muxes    (207.4, 30.8) um               (204.7, 30.8) um               -2.7 um, core centre
+Clock gate clones          1,468                          1,438                          -30
+Trunk repeaters            3 core_clk, 3 test_clk         3, 3                           none
+========================== ============================== ============================== ==========================
+
+The pin comparison reads every block terminal of release 1.0's pin stage
+and full_08's: x on the north and south edges and y on the west edge are
+equal to the database unit, and the north pins sit on the new north edge.
+The strap positions are centres.
+
+3 Power grid at global routing
+==============================
+
+The static drop was estimated on each run's global-route database with
+scripts/ir_estimate.tcl (``make ir-estimate``): every input and register
+output toggling 0.05 times a ``core_clk`` cycle, each SRAM at 4 mW, the
+bump pads over the M9 straps as sources, global-route parasitics. The
+estimate is not sign-off's figure; on release 1.0's own global-route
+database it read 2.542% for ``VDD`` and 2.111% for ``VSS``, where sign-off
+read 2.213% and 2.257% at the workload. It serves to compare grids on equal
+terms.
+
+=================================== ========= ========= =========== ===========
+Grid on the same placement          Feed VDD  Feed VSS  VDD drop    VSS drop
+=================================== ========= ========= =========== ===========
+Release 1.0 (its own placement)     153       162       2.542%      2.111%
+full_08a, array centred             144       153       2.642%      2.283%
+full_08b, release 1.0's phase       153       153       2.610%      2.311%
+full_08b placement, centred array   144       153       2.597%      2.130%
+and top M8 VSS strap
+full_08b placement, full_08's grid  153       153       2.562%      2.159%
+=================================== ========= ========= =========== ===========
+
+The last two rows rebuilt the grid on full_08b's global-route database in
+a session of their own, with the flow's power script and the M8 offset
+changed, and were used only to judge the cause. The worst ``VSS`` point of
+full_08a and full_08b was the source macro ``u_source.u_bank3.u_macro``
+(258.8, 81.3 um), and among the standard cells the north edge by the SRAM
+clock buffers (240.9, 102.1 um), where release 1.0's sign-off had its worst
+``VSS`` drop. That edge had lost its M8 ``VSS`` strap: at release 1.0's
+offset the straps run at 3.08 um and every 10 um, and the one at 103.08 um
+no longer fits below a core edge at 102.87 um, so the top 9 um of the SRAM
+row reached M8 only through the M7 straps. The bump phase moved the drop by
+about 1% either way. full_08 places the M8 pairs from the core's top edge
+(offset 0.90 um), which puts a ``VSS`` strap at 101.98 um, and keeps
+release 1.0's phase for the array, which gives 153 feed points on each net.
+On the estimate that leaves ``VSS`` 2% and ``VDD`` 1% above release 1.0's.
+
+4 Global routing
+================
+
+full_08 reached global routing with the flow of commit 96a078e (the
+same placement, tree and routing figures as full_08a and full_08b). The
+table gives the stage figures against full_07, which release 1.0 built
+again equal. Slack is in ps at SS in the functional mode with the
+parasitics of the stage, hold the worst over the corners that the stage
+loads.
+
+================== =================== =================== ============== ==============
+Stage              full_07 setup, hold full_08 setup, hold Hold buffers   Design area
+                                                           (07, 08)       (07, 08), um2
+================== =================== =================== ============== ==============
+4_1_cts            n/a                 n/a                 0, 0           19,471, 19,473
+4_2_repair         +30.3, +18.4        +30.4, +18.8        3,060, 3,075   19,761, 19,763
+4_3_shift_hold     n/a, +10.0          n/a, +10.0          1,557, 1,648   19,874, 19,883
+4_4_capture_hold   n/a, +19.8          n/a, +19.4          703, 721       19,926, 19,936
+5_1_grt            +8.2, +17.4         +30.0, +17.1        192, 383       19,941, 19,965
+================== =================== =================== ============== ==============
+
+Global routing ended without overflow (24.08% of the resources used, M2 at
+42.2%, M7 at 0.3%) and read -2.1 ps of setup and -3.1 ps of hold before its
+repair, at ``u_source.u_bank3.u_macro/addr_in[2]``; the repair inserted 383
+hold buffers and left +30.0 ps and +17.1 ps. The tree balance ended at
+390.0 to 432.6 ps on the tree stage's estimate (1,880 delay cells), against
+384.7 to 422.0 ps (1,724) in full_07: the latest sink is the same SRAM clock
+pin group, and the earliest registers needed more delay to meet it.
+
+The global-route database was then read by scripts/read_timing.tcl
+(``make reads``), one mode and corner a session, with the global routes as
+parasitics. The same reads were made on release 1.0's global-route database.
+
+======================= ========================= =========================
+Read (ps)               Release 1.0               full_08
+======================= ========================= =========================
+func, SS: setup, hold   +7.2, +45.7               +30.0, +33.3
+func, FF: hold          +13.5                     +11.7
+shift, SS: hold         +20.2                     +7.9
+shift, FF: hold         -8.3                      -10.2
+capture, SS: hold       +35.3                     +28.7
+capture, FF: hold       +11.9                     +9.9
+Clock gate SE slew, SS  281.1 (320 limit)         283.7
+Worst data slew, SS     281.1 at an SE pin        283.7 at an SE pin
+Worst capacitance, SS   16.70 fF (23.04 limit)    16.77 fF
+Register clock pins, TT worst 52.0, 7 over 45,    worst 42.9, 0 over 45,
+                        0 over 60                 0 over 60
+======================= ========================= =========================
+
+No pin is over its slew or capacitance limit in any of the fourteen
+sessions. The shift hold at FF is left for the ECO stage's test mode
+sessions on the routed block, as in full_07; it is a placement-derived
+repair at the tree stage, and the global routes move it by a few ps either
+way. Clock gate SE slew at SS is the one that was closest to its limit at
+sign-off (0.3148 ns in full_07), and reads 2.6 ps more here than on
+release 1.0's database at the same stage.

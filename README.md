@@ -17,21 +17,34 @@ edge, pins in red.*
 The RTL passes its testbench, coverage and mutants, and is frozen at
 commit 0da915a (doc/spec.rst, section 12).
 
-**Release 1.0** (tag `v1.0`, runs/release_1.0.rst) is signed off from a
-clean checkout: on a fresh clone of commit 87fa597 with an empty build/,
-one `make signoff SIGNOFF_RELEASE=1` built the block from synthesis to
-GDS and the views in 3 h 24 min and gave
+## Releases
 
-    SIGNOFF PASS ime_array: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+A release is one `make signoff SIGNOFF_RELEASE=1` and one `make handoff`
+on a fresh clone with an empty build/, and is named by the commit that was
+built, because a clone carries no tags.
 
-with the release bars and the record check (19 of 19 figures equal to
-runs/signoff.csv), and every own check passed beside it; `make handoff
-RUN=release_1.0` then passed its check at SS, TT and FF (48, 20 and 20
-items). The build reproduced the seventh full pass (full_07,
-runs/full_07.rst, flow 847d157), which had been built stage by stage:
-equal stage databases from placement to the final database, 118 of 119
-sign-off figures equal (the other is the RTL simulation's run time).
-Nothing is pending; signoff/pending does not exist.
+| Version | Commit built | Die | Utilization | Verdict | Record |
+|---|---|---|---|---|---|
+| 1.0 | 87fa597 | 414.72 x 105.30 um, 43,670 um2 | 46.91% | SIGNOFF PASS ime_array: 30 passed; not applicable: frozen, antenna, rebuilt, levels | runs/release_1.0.rst |
+
+Any release is rebuilt from its commit:
+
+    git clone <repository> release && cd release
+    git checkout 87fa597
+    make signoff SIGNOFF_RELEASE=1
+    make handoff RUN=release_1.0
+
+For release 1.0 that took 3 h 24 min at eight threads and gave the verdict
+above with every own check passing and the record check equal (19 of 19
+figures); the hand-off check passed at SS, TT and FF (48, 20 and 20
+items). Commit 6564c35, which adds its record, changes only README.md,
+doc/integration.rst and runs/.
+
+Release 1.1 is in progress on main: the same RTL in a core of 377 rows,
+sized for the 48.0% to 48.5% utilization that the requirements and the
+specification (section 8.1) set, with the macros and pins where release 1.0
+had them. Its release run has not been made yet; the state of its
+implementation run full_08 is given under Status.
 
 ## Targets and results
 
@@ -91,9 +104,9 @@ Closed:
   TT and FF, netlists, SPEF, SDC by mode, manifest) with its own check,
   which fails on damaged copies (scripts/fault_handoff.sh). On the full_07
   set the check passes at SS, TT and FF (48, 20 and 20 items).
-- Release 1.0 (tag `v1.0`): one `make signoff SIGNOFF_RELEASE=1` on a
-  fresh clone of 87fa597 with an empty build/, SIGNOFF PASS and every own
-  check passing, and its hand-off set checked (runs/release_1.0.rst).
+- Release 1.0: one `make signoff SIGNOFF_RELEASE=1` on a fresh clone of
+  87fa597 with an empty build/, SIGNOFF PASS and every own check passing,
+  and its hand-off set checked (runs/release_1.0.rst).
 
 Open (nothing fails; these are listed weaknesses):
 - At the release bars, which count the design's own bench alone, mutant
