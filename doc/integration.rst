@@ -140,7 +140,7 @@ drivers should be no weaker and its loads no larger.
 ----------
 
 ``core_clk`` enters at the west pin and runs on a trunk to the four group
-clock muxes at (207.4, 30.8) um, the centre of the band below the macro
+clock muxes at (204.7, 30.8) um, the centre of the band below the macro
 row. Each mux output is the root of one group's tree, and every register
 of the block is clocked from one of the four trees. ``test_clk`` runs from
 its west pin to the test clock controller, which sits with the muxes.

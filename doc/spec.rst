@@ -329,7 +329,7 @@ every pin.
 ----------------------
 
 ``core_clk`` enters at its west pin and runs on a trunk to the four group
-clock muxes, which sit with the test clock controller at (207.4, 30.8) um,
+clock muxes, which sit with the test clock controller at (204.7, 30.8) um,
 the centre of the band below the macro row. Each mux output is the root of
 one group's tree. Before the trees are built, each of the 147 clock gates
 is placed at the centre of its registers. A gate whose registers spread

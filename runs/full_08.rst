@@ -119,8 +119,9 @@ On the estimate that leaves ``VSS`` 2% and ``VDD`` 1% above release 1.0's.
 4 Global routing
 ================
 
-full_08 reached global routing with the flow of commit 96a078e (the
-same placement, tree and routing figures as full_08a and full_08b). The
+full_08 ran with the flow of commit 96a078e. Up to the tree stages it gave
+the same figures as full_08a and full_08b; at global routing the moved M8
+straps, whose vias block some M7 resource, changed the routes slightly. The
 table gives the stage figures against full_07, which release 1.0 built
 again equal. Slack is in ps at SS in the functional mode with the
 parasitics of the stage, hold the worst over the corners that the stage
@@ -134,16 +135,22 @@ Stage              full_07 setup, hold full_08 setup, hold Hold buffers   Design
 4_2_repair         +30.3, +18.4        +30.4, +18.8        3,060, 3,075   19,761, 19,763
 4_3_shift_hold     n/a, +10.0          n/a, +10.0          1,557, 1,648   19,874, 19,883
 4_4_capture_hold   n/a, +19.8          n/a, +19.4          703, 721       19,926, 19,936
-5_1_grt            +8.2, +17.4         +30.0, +17.1        192, 383       19,941, 19,965
+5_1_grt            +8.2, +17.4         +30.0, +17.1        192, 503       19,941, 19,973
 ================== =================== =================== ============== ==============
 
-Global routing ended without overflow (24.08% of the resources used, M2 at
-42.2%, M7 at 0.3%) and read -2.1 ps of setup and -3.1 ps of hold before its
-repair, at ``u_source.u_bank3.u_macro/addr_in[2]``; the repair inserted 383
-hold buffers and left +30.0 ps and +17.1 ps. The tree balance ended at
-390.0 to 432.6 ps on the tree stage's estimate (1,880 delay cells), against
-384.7 to 422.0 ps (1,724) in full_07: the latest sink is the same SRAM clock
-pin group, and the earliest registers needed more delay to meet it.
+Global routing ended without overflow (24.10% of the resources used, M2 at
+42.1%, M7 at 0.4%). Before its repair it read -2.1 ps of setup and -10.3 ps
+of hold (TNS -35.7 ps), the worst at ``u_source.u_bank3.u_macro/addr_in[2]``,
+an SRAM input, where full_07 read +5.4 ps; the repair inserted 503 hold
+buffers for its 20 ps margin (192 in full_07, 383 in full_08b) and left
++30.0 ps and +17.1 ps, moving a cell at most 24.9 um. The tree balance
+ended at 390.0 to 432.6 ps on the tree stage's estimate (1,880 delay
+cells), against 384.7 to 422.0 ps (1,724) in full_07. The design area at
+global routing, 19,973 um2, plus full_07's growth to its final database
+(18 um2) gives 48.23% of the core.
+
+The static drop estimate on this database read ``VDD`` 2.562% and ``VSS``
+2.159%, the figures of the grid rebuilt on full_08b (section 3).
 
 The global-route database was then read by scripts/read_timing.tcl
 (``make reads``), one mode and corner a session, with the global routes as
@@ -152,14 +159,14 @@ parasitics. The same reads were made on release 1.0's global-route database.
 ======================= ========================= =========================
 Read (ps)               Release 1.0               full_08
 ======================= ========================= =========================
-func, SS: setup, hold   +7.2, +45.7               +30.0, +33.3
+func, SS: setup, hold   +7.2, +45.7               +30.0, +37.9
 func, FF: hold          +13.5                     +11.7
-shift, SS: hold         +20.2                     +7.9
-shift, FF: hold         -8.3                      -10.2
-capture, SS: hold       +35.3                     +28.7
-capture, FF: hold       +11.9                     +9.9
-Clock gate SE slew, SS  281.1 (320 limit)         283.7
-Worst data slew, SS     281.1 at an SE pin        283.7 at an SE pin
+shift, SS: hold         +20.2                     +6.9
+shift, FF: hold         -8.3                      -12.3
+capture, SS: hold       +35.3                     +29.0
+capture, FF: hold       +11.9                     +9.6
+Clock gate SE slew, SS  281.1 (320 limit)         285.1
+Worst data slew, SS     281.1 at an SE pin        285.1 at an SE pin
 Worst capacitance, SS   16.70 fF (23.04 limit)    16.77 fF
 Register clock pins, TT worst 52.0, 7 over 45,    worst 42.9, 0 over 45,
                         0 over 60                 0 over 60
@@ -167,8 +174,9 @@ Register clock pins, TT worst 52.0, 7 over 45,    worst 42.9, 0 over 45,
 
 No pin is over its slew or capacitance limit in any of the fourteen
 sessions. The shift hold at FF is left for the ECO stage's test mode
-sessions on the routed block, as in full_07; it is a placement-derived
-repair at the tree stage, and the global routes move it by a few ps either
-way. Clock gate SE slew at SS is the one that was closest to its limit at
-sign-off (0.3148 ns in full_07), and reads 2.6 ps more here than on
-release 1.0's database at the same stage.
+sessions on the routed block, as in full_07: the tree stage repairs it on
+the placement estimate, and the global routes move it by some ps. The SE
+slew at SS, the figure closest to its limit at sign-off (0.3148 ns in
+full_07), reads 4.0 ps more here than on release 1.0's database at the same
+stage. Detailed routing was started with no overflow and setup and hold
+met in the functional mode.
