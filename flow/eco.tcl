@@ -160,6 +160,49 @@ proc clock_gate_enable::run {step max_buffers {margin 0.0}} {
   return $inserted
 }
 
+# ---------------------------------------------------------------- SRAM clock feed
+# Each SRAM's clock buffer sits at its pin and is fed from the tree level
+# above the leaves nearest to it (cts.tcl). In full_08 six of them hung on
+# one BUFx12 net that also fed 12 leaves, with the farthest 171 um from its
+# driver: the SRAM clock of u_source.u_bank3 came 82 ps after that driver's
+# output, the latest of all sinks, and the skew of the routed block read
+# 80.7 ps against 80. Where an SRAM clock pin is later than every flop's,
+# the driver that feeds its clock buffer is upsized to the strongest clock
+# buffer (7.7 ps earlier at that SRAM on the routed parasitics).
+proc sram_clock_drivers {} {
+  set block [ord::get_db_block]
+  set latest_flop 0.0
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {![[$inst getMaster] isBlock]} {
+      set latest_flop [expr {max($latest_flop, [get_property $pin arrival_max_rise])}]
+    }
+  }
+  set drivers {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set arrival [get_property [get_pins [$inst getName]/clk] arrival_max_rise]
+    if {$arrival <= $latest_flop} {
+      continue
+    }
+    set buffer [$block findInst [$inst getName]_clock_buffer]
+    if {$buffer eq "NULL"} {
+      utl::error FLW 45 "[$inst getName] has no clock buffer of its own"
+    }
+    foreach iterm [[[$buffer findITerm A] getNet] getITerms] {
+      set driver [$iterm getInst]
+      if {[$iterm isOutputSignal] && [[$driver getMaster] getName] ne "BUFx16f_ASAP7_75t_SL" &&
+          [$driver getName] ni $drivers} {
+        lappend drivers [$driver getName]
+      }
+    }
+    utl::info FLW 46 [format "%s clock at %.1f ps, latest flop at %.1f ps" [$inst getName] $arrival $latest_flop]
+  }
+  return $drivers
+}
+
 # ---------------------------------------------------------------- round
 # Detailed wire length of every net, in um, from the router's own report.
 proc route_lengths {file} {
@@ -247,6 +290,17 @@ if {$::env(ECO_ROUNDS) == 0} {
     eco_edits::replay $block $test_edits
   }
   clock_gate_enable::run 20.0 4
+
+  # The upsized drivers may move, and their nets are routed again.
+  foreach name [sram_clock_drivers] {
+    replace_cell [get_cells $name] BUFx16f_ASAP7_75t_SL
+    dict unset before $name
+    utl::info FLW 47 "$name upsized to BUFx16f_ASAP7_75t_SL"
+  }
+
+  # Three pins read up to 330 ps of slew against 320 at SS on full_08's
+  # routed block (a scan input and a lane register's output net).
+  repair_design -slew_margin 0 -cap_margin 0
   repair_timing -setup -setup_margin 5 -repair_tns 100
   repair_timing -hold -hold_margin 5 -max_buffer_percent 5
   utl::info FLW 24 "after repair: [routed_nets] of $routed_before nets still routed"

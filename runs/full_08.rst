@@ -180,3 +180,58 @@ slew at SS, the figure closest to its limit at sign-off (0.3148 ns in
 full_07), reads 4.0 ps more here than on release 1.0's database at the same
 stage. Detailed routing was started with no overflow and setup and hold
 met in the functional mode.
+
+5 Routed block
+==============
+
+Detailed routing ran at eight threads from 5_1_grt in 58 minutes with a
+peak of 35.2 GB; its violations fell 30,911, 4,519, 3,402, 92, 10, 7, 7
+and 0. The ECO stage's first session extracted the routed database
+(flow/extract.tcl), and the same parasitics were read by
+scripts/read_timing.tcl and scripts/clock_skew.tcl, one mode and corner a
+session, before any ECO edit:
+
+======================================= ========================== ==========================
+Figure (routed, extracted)              full_07                    full_08
+======================================= ========================== ==========================
+func, SS setup and hold (both corners)  +15.9, +6.4                +13.8, +4.8
+shift hold at FF                        -3.9                       -7.5
+capture hold at FF                      -3.3                       -5.0
+shift hold at SS                        n/a                        -4.1
+Clock gate SE slew at SS                n/a                        295.3 ps
+                                                                   (``u_filter_intra.u_source_gate.u_icg_clone_10``)
+Pins over the slew limit at SS          n/a                        3, up to 330.1 ps at
+                                                                   ``g_lane[0].u_lane.next_window_q[122]/SI``
+Register clock pins over 60 ps at TT    0 of 14,126                0 of 14,126 (worst 48.9 ps)
+Skew, ``scripts/clock_skew.tcl``        59.1 ps                    80.7 ps, over the 80 ps limit
+Insertion delay at SS                   359.3 to 418.4 ps          357.1 to 437.9 ps, latest
+                                                                   ``u_source.u_bank3.u_macro``
+======================================= ========================== ==========================
+
+Two classes fail here, and the ECO stage as it stood would have left
+both: the skew and three slew pins.
+
+The skew comes from the six SRAM clocks of group 1, at 406.9 to 437.9 ps
+against 387.5 to 418.9 ps in release 1.0, while every flop group ends
+within 2 ps of release 1.0 but group 3 (426.5 against 405.8 ps). The tree
+stage hangs each SRAM's clock buffer on the tree level above the leaves
+nearest to it, and all six landed on one BUFx12 net
+(``clknet_3_3__leaf_u_core_reset_sync.clk``) that also fed 12 leaf
+buffers (9 in release 1.0, on ``clknet_3_3_0_...``), with the farthest
+SRAM buffer 171 um from the driver. The driver's output switches at 296.9
+ps and the bank 3 buffer's input at 378.6 ps with 246.9 ps of slew: the
+wire and its load, not the buffers, make the SRAM clock late. In an
+analysis session on the same parasitics, a BUFx16f in place of that driver
+brought the bank 3 clock to 430.2 ps (a BUFx24 to 431.3 ps), which leaves
+the latest flop at 426.5 ps as the next bound, and the skew about 73 ps.
+
+The three slew pins are two nets at SS: a scan input driven across a lane
+and a lane register's output with a long load. The stage had no slew
+repair, because full_07 had none to do.
+
+The ECO stage now upsizes the driver that feeds an SRAM clock buffer to
+BUFx16f wherever an SRAM clock pin is later than every flop's, and runs
+``repair_design`` with no margin before its timing repair; the upsized
+driver and the repaired nets are placed and routed again with the stage's
+other edits. The proper cure, an SRAM clock feed chosen by load and
+distance at the tree stage, changes the tree and is left for a later pass.
