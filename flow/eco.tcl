@@ -369,10 +369,40 @@ if {$::env(ECO_ROUNDS) == 0} {
 
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
   set_routing_layers -clock  M4-$::env(MAX_ROUTING_LAYER)
-  detailed_route \
-    -output_drc $flow_dir/reports/5_3_eco_drc.rpt \
-    -or_seed 42 \
-    -verbose 1
+
+  # A pin whose net was not touched can lose its last access point to the
+  # cells placed beside it (DRT-1231, a scan flop's SE pin in full_08, ten
+  # minutes into the route). Every net of that pin's cell then loses its
+  # wires too, and the route runs again, at most three times.
+  set attempts 0
+  while {[catch {tee -variable route_log [list detailed_route \
+                   -output_drc $flow_dir/reports/5_3_eco_drc.rpt \
+                   -or_seed 42 \
+                   -verbose 1]} message]} {
+    incr attempts
+    if {$attempts > 3 || ![regexp {Pin (\S+) does not have access point} $route_log -> pin_name]} {
+      error $message
+    }
+    set cell [$block findInst [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]]
+    if {$cell eq "NULL"} {
+      error "no cell for $pin_name"
+    }
+    set stripped 0
+    foreach iterm [$cell getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} {
+        continue
+      }
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr stripped
+      }
+      if {[$net getName] ni $touched} {
+        lappend touched [$net getName]
+      }
+    }
+    utl::warn FLW 48 "no access point on $pin_name: $stripped nets of its cell stripped, routing again"
+  }
 
   # wire length
   set lengths_after [route_lengths $flow_dir/reports/5_3_eco_wire_after.csv]
