@@ -19,10 +19,13 @@ needs to place, connect, time, supply and test the block.
 
 Some figures depend on the implementation run that produced the views.
 Each of them is given in a table whose source column names the run. The
-figures marked full_07 come from the seventh full pass on the final outline,
-whose sign-off run passed every item, those marked full_05 from the fifth
-on the same outline and placement, and those marked full_01 from the first, which was built on an earlier and
-smaller outline (383.40 x 97.47 um) and which no later run has replaced.
+outline, pins, bumps and grid are those of the 377-row block (full_08, the
+implementation run of release 1.1). The figures marked full_07 come from
+the seventh full pass, release 1.0's 382-row outline with the same pins and
+macro row, whose sign-off run passed every item; those marked full_05 from
+the fifth on that outline, and those marked full_01 from the first, which
+was built on an earlier and smaller outline (383.40 x 97.47 um) and which
+no later run has replaced.
 
 2 Views
 =======
