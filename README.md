@@ -40,11 +40,13 @@ figures); the hand-off check passed at SS, TT and FF (48, 20 and 20
 items). Commit 6564c35, which adds its record, changes only README.md,
 doc/integration.rst and runs/.
 
-Release 1.1 is in progress on main: the same RTL in a core of 377 rows,
-sized for the 48.0% to 48.5% utilization that the requirements and the
-specification (section 8.1) set, with the macros and pins where release 1.0
-had them. Its release run has not been made yet; the state of its
-implementation run full_08 is given under Status.
+Release 1.1 is in progress on main: the same RTL in a core of 377 rows
+(409.32 x 103.95 um die, 42,549 um2), sized for the 48.0% to 48.5%
+utilization that the requirements and the specification (section 8.1) set,
+with the macros and pins where release 1.0 had them. Its implementation
+run is full_08 (runs/full_08.rst); its release run has not been made yet.
+The targets table below gives release 1.0's figures until full_08 has its
+own from a whole sign-off run.
 
 ## Targets and results
 
@@ -108,18 +110,39 @@ Closed:
   87fa597 with an empty build/, SIGNOFF PASS and every own check passing,
   and its hand-off set checked (runs/release_1.0.rst).
 
-Open (nothing fails; these are listed weaknesses):
+Closed for release 1.1 (runs/full_08.rst, runs/checks_1_1.rst):
+- Utilization check two-sided (48.0% to 48.5%), floorplan check against
+  the specification's outline (rows, core, die, macro row, pin spans), and
+  the IR feed points compared with the build's own power stage in CI and
+  at sign-off; each shown failing on a bad input. Design review rows DR14
+  to DR19.
+- Outline of 377 rows with no pin or macro moved against release 1.0; bump
+  array kept at release 1.0's phase as far as the die allows (18 bumps,
+  153 and 153 feed points); M8 pairs with a VSS strap along the core's top
+  edge, which brought the estimated VSS drop back to within 2% of release
+  1.0's. full_08 reached global routing without overflow at +30.0 ps of
+  setup, and routed with no violation.
+
+Open:
+- full_08 through its ECO stage and its whole sign-off run, with the record
+  of the new figures (runs/signoff.csv), then the release 1.1 run from a
+  fresh clone. The routed, extracted block read 80.7 ps of skew against 80,
+  from the SRAM clocks of group 1 on one far-reaching tree net, and three
+  slew pins up to 330 ps against 320 at SS; the ECO stage now upsizes that
+  net's driver and repairs slew (runs/full_08.rst, section 5). An SRAM
+  clock feed chosen by load and distance at the tree stage, the cure at the
+  cause, is not made yet.
 - At the release bars, which count the design's own bench alone, mutant
   11 (the SRAM enable freed in shift, `~test_se` stuck at 1 in
   `u_source.u_bank3.macro_enable`) survives; the capture run with the
   macro pin watch (an extra bench), the project fault `sram_enable_freed`
   and the scan shift simulation catch it. The mutant bars pass (26 of 30,
   18 of 20 in control logic).
-- Thin margins, each passing: shift hold +4.9 ps and capture hold +6.1 ps
-  at FF, SE slew 0.3148 ns against 0.32 ns, setup +15.6 ps at SS, VSS drop
-  2.257% against 2.4% (runs/full_07.rst, section 8; the same in
-  runs/release_1.0.rst, section 7). The chip's clock edges at the block's
-  pins can eat the hold margins (doc/integration.rst, section 4.1).
+- Thin margins of release 1.0, each passing: shift hold +4.9 ps and capture
+  hold +6.1 ps at FF, SE slew 0.3148 ns against 0.32 ns, setup +15.6 ps at
+  SS, VSS drop 2.257% against 2.4% (runs/full_07.rst, section 8; the same
+  in runs/release_1.0.rst, section 7). The chip's clock edges at the
+  block's pins can eat the hold margins (doc/integration.rst, section 4.1).
 
 ## Use
 
@@ -127,6 +150,10 @@ Required tools, all on the machine image: `signoff` (the sign-off command,
 which alone decides sign-off), OpenROAD and OpenROAD-flow-scripts
 (`$FLOW_HOME`), Yosys with the slang front end, Verilator, Icarus Verilog,
 KLayout and Python 3.
+
+`make ir-estimate` and `make reads` (with `READ_STAGE`, default 5_1_grt)
+give the static IR drop estimate and the slack, slew and capacitance of
+every mode and corner before detailed routing.
 
 The test command, which CI runs:
 
