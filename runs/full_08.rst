@@ -235,3 +235,47 @@ BUFx16f wherever an SRAM clock pin is later than every flop's, and runs
 driver and the repaired nets are placed and routed again with the stage's
 other edits. The proper cure, an SRAM clock feed chosen by load and
 distance at the tree stage, changes the tree and is left for a later pass.
+
+6 ECO stage
+===========
+
+The ECO stage ran with the flow of commit c7193a7, from the routed database
+of section 5. Its test mode sessions and its functional round read:
+
+::
+
+  [INFO FLW-0020] routed: setup 13.8 ps, hold 4.8 ps
+  [INFO FLW-0060] shift at fast: hold -7.5 ps, 259 buffers, then 10.0 ps
+  [INFO FLW-0060] shift at slow: hold 14.2 ps, 0 buffers, then 14.2 ps
+  [INFO FLW-0060] capture at fast: hold -5.0 ps, 135 buffers, then 10.0 ps
+  [INFO FLW-0066] replayed 5_3_eco_test_edits.txt: 394 cells, 394 nets, 1962 pins, 0 resized, 0 removed
+  [INFO FLW-0046] u_source.u_bank3.u_macro clock at 437.9 ps, latest flop at 426.5 ps
+  [INFO FLW-0047] clkbuf_3_3__f_u_core_reset_sync.clk upsized to BUFx16f_ASAP7_75t_SL
+  [INFO RSZ-0034] Found 1 slew violations.
+  [INFO RSZ-0038] Inserted 1 buffers in 1 nets.
+  [INFO FLW-0025] before detailed routing: 101651 nets keep their wires, 779 to route
+  [ERROR DRT-1231] Pin u_edge.g_slot\[1\].left_q\[13\]$_DFF_P_/SE does not have access point
+  [WARNING FLW-0048] no access point on u_edge.g_slot\[1\].left_q\[13\]$_DFF_P_/SE: 5 nets of its cell stripped, routing again
+  [INFO FLW-0022] after ECO: setup 13.7 ps, hold 7.7 ps
+
+The first detailed route of the 779 touched nets stopped 80% into its
+first pass with DRT-1231 on the SE pin of a scan flop whose nets the stage
+had not touched. The same pin had stopped the stage's previous run, with
+the same edits and no retry, at the same point. The stage's run before
+that, without the SRAM clock and slew edits, was stopped by hand in its
+detailed route when the skew of section 5 was found, so it is not known
+whether the pin fails without them. The retry stripped the flop's five
+nets and routed again, but on the database that the stopped route had
+left: its first pass ended with 1,300 violations, and from the fifth pass
+on it stayed at 585 (305 shorts, 164 end-of-line keep-outs, 61 metal
+spacings, 23 end-of-line spacings, 23 cut spacings, 9 cut shorts), many of
+them against the supply rails and the clock nets around the touched cells.
+So the stage saved a database that the router had not finished, and
+full_08 cannot pass routing and DRC.
+
+The retry is the wrong cure: a stopped detailed route leaves its partial
+wires behind. The next pass must either route again from the state before
+the first attempt (strip every touched net, not only the flop's, before the
+second route), or keep the new cells off the sites that take the flop's
+pin access. The cells placed next to ``u_edge.g_slot[1].left_q[13]`` (58.6,
+79.1 um) are to be read first.
