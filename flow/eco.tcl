@@ -372,8 +372,10 @@ if {$::env(ECO_ROUNDS) == 0} {
 
   # A pin whose net was not touched can lose its last access point to the
   # cells placed beside it (DRT-1231, a scan flop's SE pin in full_08, ten
-  # minutes into the route). Every net of that pin's cell then loses its
-  # wires too, and the route runs again, at most three times.
+  # minutes into the route). The stopped route leaves its partial wires, and
+  # routing on over them ended at 585 violations in full_08. So every touched
+  # net and every net of that pin's cell lose their wires, and the route
+  # starts again from there, at most three times.
   set attempts 0
   while {[catch {tee -variable route_log [list detailed_route \
                    -output_drc $flow_dir/reports/5_3_eco_drc.rpt \
@@ -387,21 +389,21 @@ if {$::env(ECO_ROUNDS) == 0} {
     if {$cell eq "NULL"} {
       error "no cell for $pin_name"
     }
-    set stripped 0
     foreach iterm [$cell getITerms] {
       set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial]} {
-        continue
-      }
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr stripped
-      }
-      if {[$net getName] ni $touched} {
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getName] ni $touched} {
         lappend touched [$net getName]
       }
     }
-    utl::warn FLW 48 "no access point on $pin_name: $stripped nets of its cell stripped, routing again"
+    set stripped 0
+    foreach name $touched {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr stripped
+      }
+    }
+    utl::warn FLW 48 "no access point on $pin_name: $stripped touched and cell nets stripped, routing again"
   }
 
   # wire length
