@@ -278,4 +278,14 @@ wires behind. The next pass must either route again from the state before
 the first attempt (strip every touched net, not only the flop's, before the
 second route), or keep the new cells off the sites that take the flop's
 pin access. The cells placed next to ``u_edge.g_slot[1].left_q[13]`` (58.6,
-79.1 um) are to be read first.
+79.1 um) are to be read first. The stage now takes the first way: on
+DRT-1231 it strips every touched net and the nets of the pin's cell before
+routing again.
+
+The database that the retry left holds its cells where a clean route
+would, and scripts/check_cells.tcl read on it:
+
+::
+
+  CELLS PASS SLVT 8.04% of cells (8200 of 102042), limit 35%
+  CELLS PASS utilization 48.26% within 48.0% to 48.5%, (15086.6 um2 cells + 4915.7 um2 macros) / 41444.8 um2 core

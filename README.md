@@ -124,14 +124,21 @@ Closed for release 1.1 (runs/full_08.rst, runs/checks_1_1.rst):
   setup, and routed with no violation.
 
 Open:
-- full_08 through its ECO stage and its whole sign-off run, with the record
-  of the new figures (runs/signoff.csv), then the release 1.1 run from a
-  fresh clone. The routed, extracted block read 80.7 ps of skew against 80,
-  from the SRAM clocks of group 1 on one far-reaching tree net, and three
-  slew pins up to 330 ps against 320 at SS; the ECO stage now upsizes that
-  net's driver and repairs slew (runs/full_08.rst, section 5). An SRAM
-  clock feed chosen by load and distance at the tree stage, the cure at the
-  cause, is not made yet.
+- full_08's ECO stage, its whole sign-off run with the record of the new
+  figures (runs/signoff.csv), then the release 1.1 run from a fresh clone.
+  The routed, extracted block read 80.7 ps of skew against 80, from the
+  SRAM clocks of group 1 on one far-reaching tree net, and three slew pins
+  up to 330 ps against 320 at SS; the ECO stage now upsizes that net's
+  driver and repairs slew (runs/full_08.rst, section 5). Its detailed route
+  then stopped on a pin without access point (DRT-1231), and a retry that
+  routed on over the stopped route's wires left 585 violations; the stage
+  now strips every touched net before the second route (section 6). An
+  SRAM clock feed chosen by load and distance at the tree stage, the cure
+  at the cause of the skew, is not made yet.
+- Sign-off has not been run on the 377-row block, so none of its figures
+  is in the targets table yet. On the ECO database that the retry left,
+  scripts/check_cells.tcl read 48.26% of utilization and 8.04% SLVT
+  (runs/full_08.rst, section 6).
 - At the release bars, which count the design's own bench alone, mutant
   11 (the SRAM enable freed in shift, `~test_se` stuck at 1 in
   `u_source.u_bank3.macro_enable`) survives; the capture run with the
