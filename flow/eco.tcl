@@ -370,41 +370,10 @@ if {$::env(ECO_ROUNDS) == 0} {
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
   set_routing_layers -clock  M4-$::env(MAX_ROUTING_LAYER)
 
-  # A pin whose net was not touched can lose its last access point to the
-  # cells placed beside it (DRT-1231, a scan flop's SE pin in full_08, ten
-  # minutes into the route). The stopped route leaves its partial wires, and
-  # routing on over them ended at 585 violations in full_08. So every touched
-  # net and every net of that pin's cell lose their wires, and the route
-  # starts again from there, at most three times.
-  set attempts 0
-  while {[catch {tee -variable route_log [list detailed_route \
-                   -output_drc $flow_dir/reports/5_3_eco_drc.rpt \
-                   -or_seed 42 \
-                   -verbose 1]} message]} {
-    incr attempts
-    if {$attempts > 3 || ![regexp {Pin (\S+) does not have access point} $route_log -> pin_name]} {
-      error $message
-    }
-    set cell [$block findInst [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]]
-    if {$cell eq "NULL"} {
-      error "no cell for $pin_name"
-    }
-    foreach iterm [$cell getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getName] ni $touched} {
-        lappend touched [$net getName]
-      }
-    }
-    set stripped 0
-    foreach name $touched {
-      set net [$block findNet $name]
-      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr stripped
-      }
-    }
-    utl::warn FLW 48 "no access point on $pin_name: $stripped touched and cell nets stripped, routing again"
-  }
+  detailed_route \
+    -output_drc $flow_dir/reports/5_3_eco_drc.rpt \
+    -or_seed 42 \
+    -verbose 1
 
   # wire length
   set lengths_after [route_lengths $flow_dir/reports/5_3_eco_wire_after.csv]

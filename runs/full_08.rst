@@ -278,14 +278,52 @@ wires behind. The next pass must either route again from the state before
 the first attempt (strip every touched net, not only the flop's, before the
 second route), or keep the new cells off the sites that take the flop's
 pin access. The cells placed next to ``u_edge.g_slot[1].left_q[13]`` (58.6,
-79.1 um) are to be read first. The stage now takes the first way: on
-DRT-1231 it strips every touched net and the nets of the pin's cell before
-routing again.
+79.1 um) are to be read first.
 
-The database that the retry left holds its cells where a clean route
-would, and scripts/check_cells.tcl read on it:
+The first way was tried at commit 798f4ab: on DRT-1231 the stage stripped
+every touched net and the nets of the pin's cell and routed again in the
+same session. The route stopped at the same pin, at the same point, and
+the strip found wires on the cell's five nets only; the second route then
+began with the same 585 violations, so the detailed router keeps the
+stopped route's state in the session and not in the database. That run was
+stopped in its second route. The retry is taken out of the stage again, so
+that DRT-1231 stops the stage; a second route, if any, must run in a session
+of its own on a saved database, or the new cells must be kept off the
+flop's pin access.
+
+The database that the first retry left holds its cells where a clean
+route would, and scripts/check_cells.tcl read on it:
 
 ::
 
   CELLS PASS SLVT 8.04% of cells (8200 of 102042), limit 35%
   CELLS PASS utilization 48.26% within 48.0% to 48.5%, (15086.6 um2 cells + 4915.7 um2 macros) / 41444.8 um2 core
+
+7 State and next steps
+======================
+
+No sign-off run has been made on the 377-row block, so runs/signoff.csv
+and the README's targets table still hold release 1.0's figures. What
+full_08 has shown:
+
+============================== ================================ ==========================================
+Item                           Release 1.0                      full_08
+============================== ================================ ==========================================
+Rows, die                      382, 43,670 um2                  377, 42,549 um2
+Utilization (check_cells.tcl)  46.91% (final)                   48.26% (ECO database of the first retry)
+Pins and macros                reference                        0 of 234 pins, 0 of 8 macros moved
+Bumps, feed points VDD and VSS 18, 153 and 162                  18, 153 and 153
+IR estimate at global routing  VDD 2.542%, VSS 2.111%           VDD 2.562%, VSS 2.159%
+Setup, hold at global routing  +8.2, +17.4 ps                   +30.0, +17.1 ps
+Routed, before ECO: skew       59.1 ps (final)                  80.7 ps, limit 80
+Routed: slew pins over at SS   0 (sign-off)                     3, up to 330.1 ps
+Routed: shift, capture hold FF -3.9, -3.3 ps                    -7.5, -5.0 ps
+ECO route                      clean                            DRT-1231 at a scan flop's SE pin
+============================== ================================ ==========================================
+
+Next, in this order: make the ECO route survive DRT-1231 (section 6), run
+the ECO stage and fill and final, read skew and slew on the extracted ECO
+database, then ``make signoff SIGNOFF_RECORD=1`` and commit runs/signoff.csv
+with its record, and only then the release run from a fresh clone. The
+SRAM clock feed belongs at the tree stage, where the SRAM buffers should
+take their feed by load and distance; the ECO upsizing is the stop-gap.

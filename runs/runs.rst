@@ -51,6 +51,8 @@ full_08a  0f16363 global rt. +30.0 0     +17.1 0        n/a     5,827     42,549
 full_08b  9bc9d61 global rt. +30.0 0     +17.1 0        n/a     5,827     42,549 um2 19,965 um2
 full_08   96a078e clock tree +30.4 0     +19.4 n/a      n/a     5,444     42,549 um2 19,936 um2
 full_08   96a078e global rt. +30.0 0     +17.1 0        n/a     5,947     42,549 um2 19,973 um2
+full_08   96a078e routed     +13.8 0     +4.8  0        0       5,947     42,549 um2 19,973 um2
+full_08   c7193a7 ECO        +13.7 0     +7.7  0        585     6,342     42,549 um2 20,002 um2
 ========= ======= ========== ===== ===== ===== ======== ======= ========= ========== ==========
 
 Records: full_08 (``full_08.rst``, the eighth pass in the 377-row core,

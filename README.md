@@ -130,13 +130,14 @@ Open:
   SRAM clocks of group 1 on one far-reaching tree net, and three slew pins
   up to 330 ps against 320 at SS; the ECO stage now upsizes that net's
   driver and repairs slew (runs/full_08.rst, section 5). Its detailed route
-  then stopped on a pin without access point (DRT-1231), and a retry that
-  routed on over the stopped route's wires left 585 violations; the stage
-  now strips every touched net before the second route (section 6). An
-  SRAM clock feed chosen by load and distance at the tree stage, the cure
-  at the cause of the skew, is not made yet.
+  then stops on a pin without access point (DRT-1231, a scan flop's SE
+  pin), and retries in the same session kept 585 violations, so the
+  stage stops on that error until its second route runs in a session of
+  its own or the new cells keep off that pin (section 6). An SRAM clock
+  feed chosen by load and distance at the tree stage, the cure at the cause
+  of the skew, is not made yet.
 - Sign-off has not been run on the 377-row block, so none of its figures
-  is in the targets table yet. On the ECO database that the retry left,
+  is in the targets table yet. On the ECO database that the first retry left,
   scripts/check_cells.tcl read 48.26% of utilization and 8.04% SLVT
   (runs/full_08.rst, section 6).
 - At the release bars, which count the design's own bench alone, mutant
