@@ -184,3 +184,10 @@ DR19  CI's floorplan check compared the        medium ``scripts/check_floorplan.
                                                       macro row and pins with release 1.0's
                                                       positions.
 ===== ======================================== ====== ========================================= ==========================================
+
+The release 1.1 run named in the table has not been made yet. So far the
+implementation run full_08 (runs/full_08.rst) covers DR15 (bumps, feed
+points and the static drop estimate against release 1.0's), DR17 (pin and
+macro positions) and DR18 (the reads at global routing and on the routed,
+extracted block before the ECO stage), and checks_1_1 covers DR14, DR16 and
+DR19.
