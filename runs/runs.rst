@@ -59,7 +59,8 @@ Records: full_08 (``full_08.rst``, the eighth pass in the 377-row core,
 which also gives the trials full_08a and full_08b, stopped after global
 routing and in detailed routing for the static drop estimate; their clock
 tree row gives setup and hold after the tree's functional repair and hold
-after the capture stage), rel_1.0 (``release_1.0.rst``, release 1.0, one ``make signoff
+after the capture stage, and its ECO row is the retried route that kept 585
+violations), rel_1.0 (``release_1.0.rst``, release 1.0, one ``make signoff
 SIGNOFF_RELEASE=1`` on a clean clone, equal to full_07 stage for stage), full_07 (``full_07.rst``, the seventh pass with the gated
 registers timed in shift, through its whole sign-off run, whose only
 failures were the three pending rows with nothing left under them; its
