@@ -32,6 +32,7 @@ source [file join [file dirname [info script]] keep_test_clocks.tcl]
 # default reach one corner only.
 set ::extract_script [file join [file dirname [info script]] extract.tcl]
 set ::test_hold_script [file join [file dirname [info script]] test_hold.tcl]
+set ::eco_route_script [file join [file dirname [info script]] eco_route.tcl]
 source [file join [file dirname [info script]] eco_edits.tcl]
 proc extract_both_corners {stage} {
   global flow_dir
@@ -209,6 +210,10 @@ proc route_lengths {file} {
   suppress_message GRT 240
   report_wire_length -net * -detailed_route -file $file
   unsuppress_message GRT 240
+  return [read_lengths $file]
+}
+
+proc read_lengths {file} {
   set lengths {}
   set stream [open $file]
   gets $stream
@@ -367,16 +372,67 @@ if {$::env(ECO_ROUNDS) == 0} {
   set routed [routed_nets]
   utl::info FLW 25 "before detailed routing: $routed nets keep their wires, [llength $touched] to route"
 
-  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-  set_routing_layers -clock  M4-$::env(MAX_ROUTING_LAYER)
-
-  detailed_route \
-    -output_drc $flow_dir/reports/5_3_eco_drc.rpt \
-    -or_seed 42 \
-    -verbose 1
+  # The route runs in sessions of its own (flow/eco_route.tcl) on this
+  # database, saved here unrouted. Its detailed route can stop with DRT-1231
+  # on a pin of a net that was not touched: the router reroutes such a net
+  # around its markers but has found access points only for the pins of
+  # the nets that it was given (a scan flop's SE pin on full_08, ten minutes
+  # in). The next attempt then strips the nets of every cell so named as
+  # well; a third strips every signal net and routes the whole block in the
+  # guides that global routing left. No fourth is made.
+  global_connect
+  set unrouted $flow_dir/5_3_eco_unrouted.odb
+  write_db $unrouted
+  set strip     $touched
+  set no_access {}
+  set ::env(ECO_ROUTE_DB)      $unrouted
+  set ::env(ECO_ROUTE_STRIP)   $flow_dir/5_3_eco_strip.txt
+  set ::env(ECO_ROUTE_STATUS)  $flow_dir/5_3_eco_route_status.txt
+  set ::env(ECO_ROUTE_LENGTHS) $flow_dir/reports/5_3_eco_wire_after.csv
+  for {set attempt 1} {1} {incr attempt} {
+    set stream [open $::env(ECO_ROUTE_STRIP) w]
+    puts $stream [join $strip \n]
+    close $stream
+    file delete -force $::env(ECO_ROUTE_STATUS)
+    utl::info FLW 74 "route attempt $attempt: [expr {$strip eq "*" ? "every signal net" : "[llength $strip] nets"}] to route"
+    catch {exec openroad -no_init -no_splash -exit -threads $::env(NUM_CORES) \
+             $::eco_route_script >@ stdout 2>@ stderr}
+    if {![file exists $::env(ECO_ROUTE_STATUS)]} {
+      utl::error FLW 75 "route attempt $attempt ended without a status"
+    }
+    set stream [open $::env(ECO_ROUTE_STATUS)]
+    set status [string trim [read $stream]]
+    close $stream
+    if {$status eq "routed"} {
+      break
+    }
+    if {![regexp {^no_access (\S+)$} $status -> pin_name] || $attempt == 3} {
+      utl::error FLW 76 "route attempt $attempt: $status"
+    }
+    lappend no_access $pin_name
+    if {$attempt == 2} {
+      set strip "*"
+      utl::warn FLW 77 "no access point on $pin_name in attempt 2: every signal net is routed again"
+      continue
+    }
+    set cell [$block findInst [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]]
+    if {$cell eq "NULL"} {
+      utl::error FLW 78 "no cell for $pin_name"
+    }
+    set added {}
+    foreach iterm [$cell getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getName] ni $strip} {
+        lappend strip [$net getName]
+        lappend added [$net getName]
+      }
+    }
+    utl::warn FLW 48 "no access point on $pin_name: its cell's nets [join $added {, }] are routed too"
+  }
+  utl::info FLW 79 "routed in attempt $attempt[expr {[llength $no_access] ? "; no access point on [join $no_access {, }] before" : ""}]"
 
   # wire length
-  set lengths_after [route_lengths $flow_dir/reports/5_3_eco_wire_after.csv]
+  set lengths_after [read_lengths $::env(ECO_ROUTE_LENGTHS)]
   set total_before 0.0
   set total_after  0.0
   dict for {name length} $lengths_before {
@@ -400,7 +456,8 @@ if {$::env(ECO_ROUNDS) == 0} {
   utl::info FLW 27 [format "wire length of the %d touched nets: %.1f um before, %.1f um after" \
     [llength $touched] $touched_before $touched_after]
 
-  save_stage 5_3_eco
+  # eco_route.tcl saved the routed database as 5_3_eco.odb; this session
+  # holds the same netlist unrouted and reads the routed parasitics.
   set saved 1
   extract_both_corners 5_3_eco
   utl::info FLW 22 [format "after ECO: setup %.1f ps, hold %.1f ps" \
