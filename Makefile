@@ -146,7 +146,8 @@ ROUTE_SETTINGS := $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)
 $(eval $(call stage,5_1_grt,$(FLOW)/4_4_capture_hold.odb $(SCAN_CONSTRAINTS),global_route.tcl,$(ROUTE_SETTINGS)))
 $(eval $(call stage,5_2_route,$(FLOW)/5_1_grt.odb,detail_route.tcl,$(ROUTE_SETTINGS)))
 $(eval $(call stage,5_3_eco,$(FLOW)/5_2_route.odb $(SCAN_CONSTRAINTS) $(PROJECT_ROOT)/constraints/test_enable.sdc $(PROJECT_ROOT)/flow/extract.tcl $(PROJECT_ROOT)/flow/test_hold.tcl $(PROJECT_ROOT)/flow/eco_edits.tcl $(PROJECT_ROOT)/flow/shift_gates.tcl $(PROJECT_ROOT)/flow/eco_route.tcl,eco.tcl,$(ROUTE_SETTINGS) $(ECO_ROUNDS)))
-$(eval $(call stage,5_4_fill,$(FLOW)/5_3_eco.odb,fill.tcl,))
+$(eval $(call stage,5_3_test_eco,$(FLOW)/5_3_eco.odb $(SCAN_CONSTRAINTS) $(PROJECT_ROOT)/constraints/test_enable.sdc $(PROJECT_ROOT)/flow/extract.tcl $(PROJECT_ROOT)/flow/test_hold.tcl $(PROJECT_ROOT)/flow/eco_edits.tcl $(PROJECT_ROOT)/flow/shift_gates.tcl $(PROJECT_ROOT)/flow/eco_route.tcl,test_eco.tcl,$(ROUTE_SETTINGS) $(ECO_ROUNDS)))
+$(eval $(call stage,5_4_fill,$(FLOW)/5_3_test_eco.odb,fill.tcl,))
 
 route: $(FLOW)/5_4_fill.odb
 

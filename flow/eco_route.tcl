@@ -17,7 +17,10 @@
 # ECO_ROUTE_LENGTHS detailed wire length of every net, written after a
 #                   route that ends
 #
-# On 'routed' the database is saved as the stage's 5_3_eco.odb.
+# ECO_ROUTE_SAVE    stage name the routed database is saved as (default
+#                   5_3_eco; 5_3_test_eco for flow/test_eco.tcl)
+#
+# On 'routed' the database is saved under that stage name.
 
 source [file join [file dirname [info script]] open.tcl]
 
@@ -27,6 +30,7 @@ proc route_status {text} {
   close $stream
 }
 
+set save_name [expr {[info exists ::env(ECO_ROUTE_SAVE)] ? $::env(ECO_ROUTE_SAVE) : "5_3_eco"}]
 read_db $::env(ECO_ROUTE_DB)
 set block [ord::get_db_block]
 
@@ -62,7 +66,7 @@ set_routing_layers -clock  M4-$::env(MAX_ROUTING_LAYER)
 
 set route_log ""
 if {[catch {tee -variable route_log [list detailed_route \
-              -output_drc $flow_dir/reports/5_3_eco_drc.rpt \
+              -output_drc $flow_dir/reports/${save_name}_drc.rpt \
               -or_seed 42 \
               -verbose 1]} message]} {
   if {[regexp {Pin (\S+) does not have access point} "$route_log\n$message" -> pin]} {
@@ -77,5 +81,5 @@ suppress_message GRT 240
 report_wire_length -net * -detailed_route -file $::env(ECO_ROUTE_LENGTHS)
 unsuppress_message GRT 240
 
-save_stage 5_3_eco
+save_stage $save_name
 route_status routed

@@ -3,7 +3,7 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] open.tcl]
-open_stage 5_3_eco
+open_stage 5_3_test_eco
 
 # Repair uses LVT and SLVT cells, and the placer fills beside each with
 # cells of its own threshold (DPL-0050 with the LVT list alone).

@@ -8,6 +8,8 @@
 # repaired in a session of its own, one corner at a time, on the routed
 # database and its extracted parasitics.
 #
+# TEST_HOLD_STAGE   database the edits are made against (default 5_2_route;
+#                   5_3_eco for the second pass, flow/test_eco.tcl)
 # TEST_HOLD_MODE    shift or capture
 # TEST_HOLD_CORNER  fast or slow
 # TEST_HOLD_SPEF    parasitics of the routed database
@@ -23,7 +25,7 @@
 
 source [file join [file dirname [info script]] open.tcl]
 source [file join [file dirname [info script]] eco_edits.tcl]
-open_stage 5_2_route
+open_stage [expr {[info exists ::env(TEST_HOLD_STAGE)] ? $::env(TEST_HOLD_STAGE) : "5_2_route"}]
 
 set block [ord::get_db_block]
 set before [eco_edits::snapshot $block]
