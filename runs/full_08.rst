@@ -299,31 +299,236 @@ route would, and scripts/check_cells.tcl read on it:
   CELLS PASS SLVT 8.04% of cells (8200 of 102042), limit 35%
   CELLS PASS utilization 48.26% within 48.0% to 48.5%, (15086.6 um2 cells + 4915.7 um2 macros) / 41444.8 um2 core
 
-7 State and next steps
+The second way, at commit 305d864: the stage saves the repaired database
+unrouted (5_3_eco_unrouted.odb) and runs each detailed route in a session
+of its own (flow/eco_route.tcl) on that file. On DRT-1231 the next attempt
+routes the nets of the named pin's cell too; a third attempt would route
+every signal net in the guides, and a fourth is not made. Its run on the
+same routed database (build of full_08, 8 threads) read:
+
+::
+
+  [INFO FLW-0074] route attempt 1: 779 nets to route
+  [ERROR DRT-1231] Pin u_edge.g_slot\[1\].left_q\[13\]$_DFF_P_/SE does not have access point
+  [WARNING FLW-0048] no access point on u_edge.g_slot\[1\].left_q\[13\]$_DFF_P_/SE: its cell's nets u_edge.g_slot\[1\].left_clk_clone_2, _008968_, _015750_, net10944, _008992_ are routed too
+  [INFO FLW-0074] route attempt 2: 784 nets to route
+  [INFO DRT-0199]   Number of violations = 715.
+  [INFO DRT-0199]   Number of violations = 89.
+  [INFO DRT-0199]   Number of violations = 87.
+  [INFO DRT-0199]   Number of violations = 2.
+  [INFO DRT-0199]   Number of violations = 2.
+  [INFO DRT-0199]   Number of violations = 0.
+  [INFO FLW-0079] routed in attempt 2; no access point on u_edge.g_slot\[1\].left_q\[13\]$_DFF_P_/SE before
+  [INFO FLW-0026] wire length: 797303.0 um before, 797628.7 um after (+325.7 um)
+  [INFO FLW-0022] after ECO: setup 13.7 ps, hold 11.8 ps
+
+The first attempt stopped where the earlier runs had (about 11 minutes in).
+The second routed the flop's five nets again, one of them the clock leaf
+net ``u_edge.g_slot[1].left_clk_clone_2``, and ended clean in 28 minutes
+(peak 37.8 GB). The whole stage took 65 minutes, against release 1.0's 49.
+
+7 First sign-off run and the second test-mode pass
+==================================================
+
+The ECO stage of section 6 (commit 305d864) was followed by fill, final,
+the views and the whole sign-off run with ``SIGNOFF_RECORD=1`` in the same
+build. The project's own checks all passed (utilization 48.26%, SLVT
+8.04%, skew 69.3 ps over the four groups, floorplan, scan rules, feed
+points, shift IR, scan shift, four-state reset). The sign-off command
+failed one item:
+
+::
+
+  FAIL  slack        53 of 54 items passed, 1161 s
+        fail hold/shift/FF: -0.002687 ns (at least 0), u_edge.decode[101]$_DFF_P_/QN to u_edge.request_slot$_DFF_P_/SI; 2 of 30289 endpoints miss, by 0.004958 ns in all
+  SIGNOFF FAIL ime_array (not signed off): 28 passed; failed: slack; not applicable: frozen, antenna, rebuilt, levels, record
+
+The two endpoints are ``u_edge.request_slot`` (-2.7 ps) and
+``u_edge.g_slot[0].left_q[203]`` (-2.3 ps), both scan inputs. The flow's
+own reading of shift at FF (scripts/read_timing.tcl's setup, the final
+SPEF) gave -2.7 and -8.6 ps there, against +8.6 and +9.8 ps on the routed
+database before the ECO stage. Their paths, before and after:
+
+- ``request_slot``: the capture clock runs through
+  ``clkbuf_3_3__f_u_core_reset_sync.clk``, the driver that the ECO stage
+  upsized for the SRAM clocks (section 6), and ``clkbuf_leaf_49``. The
+  upsized driver's net was routed again, and the leaf buffer's delay,
+  wire included, rose from 53.7 to 64.9 ps; the clock pin arrived 6.8 ps
+  later, and with the sharper data slew the library hold time rose by
+  4.0 ps. The hold buffer that the shift session had added on the path
+  (``hold18663``) left the arrival where it was (-0.5 ps): it split a net
+  whose slew was 69.7 ps.
+- ``left_q[203]``: the shift session's buffer ``hold18753`` behind the
+  ``scan_in[6]`` port made the arrival 14.9 ps earlier, since the port's
+  driving cell no longer drove the long net; the capture clock runs through
+  ``clkbuf_leaf_48`` on the same rerouted net.
+
+So two things reach the routed ECO database that the stage's test
+sessions never timed: the functional round's edits and their new routes,
+which come after the test sessions, and the true delay of a hold buffer
+that splits a routed net (a session sees the split net with the whole
+net's parasitics and the new net with none).
+
+The flow now has a stage after the ECO stage, ``5_3_test_eco``
+(flow/test_eco.tcl, commit d3046f3). It extracts the routed ECO database
+in a session of its own, runs the four test-mode sessions (shift and
+capture at FF and at SS) against it with the same 10 ps margin, and places
+and routes the buffers they add as the ECO stage does: new and touched nets
+are routed in sessions of their own, every other net keeps its wires, and
+DRT-1231 is met in the same way. Fill now starts from that stage.
+
+The stage's run on the same build (commit d3046f3; the ECO database of
+section 6 kept, its stamp refreshed by hand after test_hold.tcl and
+eco_route.tcl gained the stage parameter, whose default leaves the ECO
+stage's scripts as they ran) read:
+
+::
+
+  [INFO FLW-0060] shift at fast: hold -8.6 ps, 38 buffers, then 10.0 ps
+  [INFO FLW-0060] shift at slow: hold 20.5 ps, 0 buffers, then 20.5 ps
+  [INFO FLW-0060] capture at fast: hold 8.7 ps, 9 buffers, then 10.0 ps
+  [INFO FLW-0060] capture at slow: hold 22.9 ps, 0 buffers, then 22.9 ps
+  [INFO FLW-0091] test mode hold on the ECO database: 47 cells to add
+  [INFO FLW-0093] 94 nets touched, 47 of them still wired and stripped here
+  [INFO FLW-0094] route attempt 1: 94 nets to route
+  [INFO DRT-0199]   Number of violations = 117.
+  [INFO DRT-0199]   Number of violations = 18.
+  [INFO DRT-0199]   Number of violations = 18.
+  [INFO DRT-0199]   Number of violations = 0.
+  [INFO FLW-0100] routed in attempt 1
+
+The stage took 45 minutes: 17 for the extraction and the four sessions,
+28 for the detailed route, whose first two passes visit the whole die (10
+and 12 minutes). On its extracted database scripts/read_timing.tcl's setup
+read shift hold at FF +10.0 ps and capture hold at FF +9.9 ps.
+
+8 Sign-off
+==========
+
+Fill, final, the views and the whole sign-off run with
+``SIGNOFF_RECORD=1`` followed in the same build (``make -j3 signoff
+SIGNOFF_RECORD=1``, the three view sessions side by side). The command's
+summary:
+
+::
+
+  PASS  slack        54 of 54 items passed, 1158 s
+  PASS  electrical   19 of 19 items passed, 1156 s
+  PASS  ir           2 of 2 items passed, 935 s
+  SIGNOFF PASS ime_array: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+(``record`` is not applicable in a run that writes the record.) It wrote
+runs/signoff.csv, committed with this record. The project's own checks
+beside it (build/signoff/checks/summary.txt) all passed:
+
+::
+
+  CELLS PASS SLVT 8.03% of cells (8200 of 102089), limit 35%
+  CELLS PASS utilization 48.27% within 48.0% to 48.5%, (15090.0 um2 cells + 4915.7 um2 macros) / 41444.8 um2 core
+  CLOCK SKEW PASS skew 69.3 ps, limit 80 ps, parasitics SPEF 6_final.spef
+  earliest late    357.2 ps at u_nondir.u_satd.s2_last$_DFF_P_/CLK
+  latest late      426.5 ps at u_filter_intra.bank_window[280]$_DFF_P_/CLK
+  FLOORPLAN CHECK PASSED
+  power sources match
+  VDD           2.67 mV  0.424%  (0.530% at 1.25 times), worst cell hold13501 at 108.5 96.4 um
+  VSS           2.56 mV  0.406%  (0.508% at 1.25 times), worst cell test_clk_trunk_2 at 102.0 40.5 um
+  SHIFT IR PASS
+  flush:   42236 bits compared, 0 errors
+  load:    14101 flops compared, 0 errors
+  capture: 4040 clocked, 10061 held by their gate, 416 unknown, 0 errors
+  SCAN SHIFT PASS
+
+Margins against release 1.0 (scripts/margin_table.py on the two runs'
+sign-off folders and checks; the lockup-latch rows are the worst hold of a
+shift path that starts or ends at a lockup latch, the slew and capacitance
+rows the worst over every mode and corner; the script stops with an
+error on any figure that it cannot read, as it did on a copy of the report
+with its ``ir`` check removed: ``margin_table: no item ir/drop/VDD in
+report.json``):
+
+===================== ================================================================================= ===================================================================================
+Margin                Release 1.0                                                                       full_08
+===================== ================================================================================= ===================================================================================
+setup func SS         +15.6 ps                                                                          +13.7 ps
+setup shift SS        +231.2 ps                                                                         +254.5 ps
+setup capture SS      +612.2 ps                                                                         +631.2 ps
+hold func SS          +40.9 ps                                                                          +38.5 ps
+hold func FF          +14.7 ps                                                                          +13.6 ps
+hold shift SS         +17.9 ps                                                                          +24.5 ps
+hold shift FF         +4.9 ps                                                                           +10.0 ps
+hold capture SS       +21.0 ps                                                                          +22.8 ps
+hold capture FF       +6.1 ps                                                                           +9.9 ps
+lockup latch hold SS  +61.5 ps at ``scan_lockup_8_1/D``                                                 +64.4 ps at ``scan_lockup_12_2/D``
+lockup latch hold FF  +27.4 ps at ``scan_lockup_8_1/D``                                                 +28.2 ps at ``scan_lockup_4_0/D``
+data slew             314.8 ps (limit 320) at ``g_lane[0].u_lane.u_window_load_gate.u_icg/SE``, func/SS 295.3 ps (limit 320) at ``u_filter_intra.u_source_gate.u_icg_clone_10/SE``, func/SS
+capacitance           18.71 fF (limit 23.04) at ``_104679_/Y``, func/FF                                 18.78 fF (limit 23.04) at ``_110906_/Y``, func/FF
+clock slew TT         50.2 ps                                                                           48.9 ps
+port skew core_clk SS 23.3 ps                                                                           11.7 ps
+static drop VDD       2.213%                                                                            2.248%
+static drop VSS       2.257%                                                                            2.351%
+shift IR VDD          0.433%                                                                            0.424%
+shift IR VSS          0.376%                                                                            0.406%
+power                 57.71 mW                                                                          57.90 mW
+skew, four groups     59.1 ps                                                                           69.3 ps
+utilization           46.91%                                                                            48.27%
+===================== ================================================================================= ===================================================================================
+
+Thinner than release 1.0's, with their causes read from the reports:
+
+- Setup in ``func`` at SS, +13.7 ps against +15.6: the same path family,
+  ``u_nondir.dc_rows`` to ``u_nondir.vertical`` (now ``dc_rows[15]`` to
+  ``vertical[108]``), twenty logic levels, of which one stage
+  (``place5837``, a BUFx6f driving 32.3 fF to seven loads, then
+  ``place5836`` at 91.3 ps) carries the wire of a spread net in the
+  narrower core. A tighter setup margin at global routing is the place to
+  win it back; it passes, and no run was spent on it.
+- Hold in ``func``, +38.5 ps at SS and +13.6 ps at FF against +40.9 and
+  +14.7: both far above the repair margins, the same input-bus and
+  sequencer paths.
+- Static drop, ``VDD`` 2.248% and ``VSS`` 2.351% against 2.213% and
+  2.257%, at the same cells as release 1.0's (``u_cost.u_rate1.u_macro``
+  and ``u_source.u_bank2.u_macro_clock_buffer`` at the core's top edge).
+  The grid has 153 ``VSS`` feed points against release 1.0's 162
+  (section 3), and the die is 1.35 um lower; the ``VSS`` margin is 0.049
+  points. Restoring the ninth ``VSS`` column of feed points needs a new
+  phase of the bump array or its M9 straps, a change of the power stage
+  and a full run.
+- Shift IR ``VSS`` 0.406% against 0.376%: the same cause, at the test
+  clock trunk (102.0, 40.5 um).
+- Power 57.90 mW against 57.71 (+0.3%): clock power 11.44 mW against
+  11.30, from the upsized SRAM clock driver and the 441 test-mode hold
+  buffers of the two ECO passes (248 in release 1.0).
+- Skew over the four groups, 69.3 ps against 59.1: the six SRAM clocks of
+  group 1 on one tree net (section 5); the ECO stage's upsizing took it
+  from 80.7 ps, and an SRAM clock feed chosen at the tree stage is the cure
+  at the cause.
+- The scan shift simulation counts 416 flops that capture an unknown
+  value, against 288 in release 1.0; they are unloaded as unknown and not
+  compared. The difference was not traced.
+
+9 State and next steps
 ======================
 
-No sign-off run has been made on the 377-row block, so runs/signoff.csv
-and the README's targets table still hold release 1.0's figures. What
-full_08 has shown:
+full_08 is signed off at 377 rows with the flow of commit d3046f3:
+utilization 48.27%, die 42,549 um2, SIGNOFF PASS and every own check
+passing, with the pins and macros where release 1.0 had them.
 
 ============================== ================================ ==========================================
 Item                           Release 1.0                      full_08
 ============================== ================================ ==========================================
 Rows, die                      382, 43,670 um2                  377, 42,549 um2
-Utilization (check_cells.tcl)  46.91% (final)                   48.26% (ECO database of the first retry)
+Utilization (check_cells.tcl)  46.91% (final)                   48.27% (final)
 Pins and macros                reference                        0 of 234 pins, 0 of 8 macros moved
 Bumps, feed points VDD and VSS 18, 153 and 162                  18, 153 and 153
-IR estimate at global routing  VDD 2.542%, VSS 2.111%           VDD 2.562%, VSS 2.159%
-Setup, hold at global routing  +8.2, +17.4 ps                   +30.0, +17.1 ps
-Routed, before ECO: skew       59.1 ps (final)                  80.7 ps, limit 80
-Routed: slew pins over at SS   0 (sign-off)                     3, up to 330.1 ps
-Routed: shift, capture hold FF -3.9, -3.3 ps                    -7.5, -5.0 ps
-ECO route                      clean                            DRT-1231 at a scan flop's SE pin
+Routed, before ECO: skew       59.1 ps (final)                  80.7 ps; 69.3 ps final
+Test-mode hold buffers (ECO)   248                              394 and 47 (second pass)
+Sign-off                       SIGNOFF PASS, 30 passed          SIGNOFF PASS, 29 passed (record run)
 ============================== ================================ ==========================================
 
-Next, in this order: make the ECO route survive DRT-1231 (section 6), run
-the ECO stage and fill and final, read skew and slew on the extracted ECO
-database, then ``make signoff SIGNOFF_RECORD=1`` and commit runs/signoff.csv
-with its record, and only then the release run from a fresh clone. The
-SRAM clock feed belongs at the tree stage, where the SRAM buffers should
-take their feed by load and distance; the ECO upsizing is the stop-gap.
+Next: the release 1.1 run from a fresh clone of the commit that adds this
+record (``make signoff SIGNOFF_RELEASE=1``, then ``make handoff
+RUN=release_1.1``), expected to take about 4 h 25 min at eight threads
+(release 1.0's 3 h 24 min, 16 minutes more in the ECO stage for its second
+route attempt, and 45 for the second test-mode pass). Later, and each needing a full run: the SRAM clock
+feed chosen at the tree stage, and the ninth ``VSS`` column of feed
+points.

@@ -53,14 +53,22 @@ full_08   96a078e clock tree +30.4 0     +19.4 n/a      n/a     5,444     42,549
 full_08   96a078e global rt. +30.0 0     +17.1 0        n/a     5,947     42,549 um2 19,973 um2
 full_08   96a078e routed     +13.8 0     +4.8  0        0       5,947     42,549 um2 19,973 um2
 full_08   c7193a7 ECO        +13.7 0     +7.7  0        585     6,342     42,549 um2 20,002 um2
+full_08   305d864 ECO        +13.7 0     +11.8 0        0       6,341     42,549 um2 20,002 um2
+full_08   305d864 sign-off   +13.7 0     -2.7  0        0       6,341     42,549 um2 20,002 um2
+full_08   d3046f3 test ECO   n/a   n/a   +9.9  0        0       6,388     42,549 um2 20,006 um2
+full_08   d3046f3 sign-off   +13.7 0     +9.9  0        0       6,388     42,549 um2 20,006 um2
 ========= ======= ========== ===== ===== ===== ======== ======= ========= ========== ==========
 
 Records: full_08 (``full_08.rst``, the eighth pass in the 377-row core,
 which also gives the trials full_08a and full_08b, stopped after global
 routing and in detailed routing for the static drop estimate; their clock
 tree row gives setup and hold after the tree's functional repair and hold
-after the capture stage, and its ECO row is the retried route that kept 585
-violations), rel_1.0 (``release_1.0.rst``, release 1.0, one ``make signoff
+after the capture stage, its c7193a7 ECO row is the retried route that kept 585
+violations, its 305d864 rows the ECO stage with its route in sessions of
+its own and the first sign-off run, failing shift hold at FF, and its
+d3046f3 rows the second test-mode pass (hold read by the flow in shift and
+capture at FF; its functional timing was not read in the stage) and the
+record run, SIGNOFF PASS), rel_1.0 (``release_1.0.rst``, release 1.0, one ``make signoff
 SIGNOFF_RELEASE=1`` on a clean clone, equal to full_07 stage for stage), full_07 (``full_07.rst``, the seventh pass with the gated
 registers timed in shift, through its whole sign-off run, whose only
 failures were the three pending rows with nothing left under them; its

@@ -7,12 +7,13 @@ each by SATD plus lambda times a tabled rate, and returns the best four. It is
 one flat block in ASAP7 with eight SRAM macros, built for 943 ps (1.06 GHz) at
 SS, 0.63 V, 100 C.
 
-![full_07 placement by unit](runs/full_07_units.png)
+![full_08 placement by unit](runs/full_08_units.png)
 
-*full_07 final placement (6_final, flow 847d157), cells coloured by unit:
-directional lanes, non-directional, filter intra, edge, input, sequencer,
-source, cost, rank and output; the eight SRAMs in the row on the north
-edge, pins in red.*
+*full_08 final placement (6_final, flow d3046f3, 377 rows, 409.32 x
+103.95 um), cells coloured by unit: directional lanes, non-directional,
+filter intra, edge, input, sequencer, source, cost, rank and output; the
+eight SRAMs in the row on the north edge, pins in red. Release 1.0's
+placement, in the 382-row core, is runs/full_07_units.png.*
 
 The RTL passes its testbench, coverage and mutants, and is frozen at
 commit 0da915a (doc/spec.rst, section 12).
@@ -44,37 +45,41 @@ Release 1.1 is in progress on main: the same RTL in a core of 377 rows
 (409.32 x 103.95 um die, 42,549 um2), sized for the 48.0% to 48.5%
 utilization that the requirements and the specification (section 8.1) set,
 with the macros and pins where release 1.0 had them. Its implementation
-run is full_08 (runs/full_08.rst); its release run has not been made yet.
-The targets table below gives release 1.0's figures until full_08 has its
-own from a whole sign-off run.
+run full_08 (runs/full_08.rst) is signed off with the flow of commit
+d3046f3: SIGNOFF PASS, 29 passed, in its record run, utilization 48.27%
+and every own check passing. The release run itself, from a fresh clone,
+has not been made yet; it is expected to take about 4 h 25 min.
 
 ## Targets and results
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Clock, core_clk at SS | 943 ps | +15.6 ps setup (func, SS); every mode and corner passes | full_07 sign-off run |
-| Lane-cycles per 16x16 block | at most 1,890 | 1,792 (896 cycles x 2 lanes) | bench workload run in the full_07 sign-off run, RTL 0da915a |
+| Clock, core_clk at SS | 943 ps | +13.7 ps setup (func, SS); every mode and corner passes | full_08 sign-off run |
+| Lane-cycles per 16x16 block | at most 1,890 | 1,792 (896 cycles x 2 lanes) | bench workload run in the full_08 sign-off run, RTL 0da915a |
 | Directional lanes | 2 to 4 | 2 | runs/synth_01.rst |
-| Placed instances | about 50,000 (plan corrected to about 100,000) | 101,368 cells on the final database (taps, fill excluded) | full_07 6_final, scripts/check_cells.tcl |
-| Die area | at most 43,700 um2 | 43,670 um2 (414.72 x 105.30 um) | full_07 floorplan (unchanged since full_02) |
-| Utilization | 48% | 46.91% | full_07 6_final, scripts/check_cells.tcl |
-| SLVT share | at most 35% | 8.13% of cells | full_07 6_final, scripts/check_cells.tcl |
-| core_clk skew, four groups | 80 ps | 59.1 ps final; 59.1 ps routed, extracted, before the ECO stage | full_07, scripts/clock_skew.tcl |
-| Insertion delay at SS | at most 450 ps | 359.8 to 418.9 ps final, trunk wires included | full_07 6_final, scripts/clock_skew.tcl |
-| Port skew, core_clk at SS | 47.15 ps | 23.3 ps | full_07 sign-off run |
-| Static IR drop | 2.4% at the workload | VDD 2.213%, VSS 2.257% | full_07 sign-off run |
-| Shift IR drop | 2.4% | VDD 0.433%, VSS 0.376% on the final netlist | full_07, scripts/shift_ir.sh |
-| Hold in func, shift, capture | closed at SS and FF | func +14.7 ps, shift +4.9 ps, capture +6.1 ps (all at FF, the worst corner) | full_07 sign-off run |
-| Slew, capacitance | Liberty limits | 0 pins over; worst slew 0.3148 ns against 0.32 at a clock gate's SE at SS, capacitance 18.6 fF against 23.04 | full_07 sign-off run |
-| Clock slew | 60 ps at TT | 50.2 ps, 0 of 14,118 register clock pins over | full_07 sign-off run |
+| Placed instances | about 50,000 (plan corrected to about 100,000) | 102,089 cells on the final database (taps, fill excluded) | full_08 6_final, scripts/check_cells.tcl |
+| Die area | at most 43,700 um2 | 42,549 um2 (409.32 x 103.95 um) | full_08 floorplan, scripts/check_floorplan.tcl |
+| Utilization | 48% (48.0% to 48.5%, specification section 8.1) | 48.27% | full_08 6_final, scripts/check_cells.tcl |
+| SLVT share | at most 35% | 8.03% of cells | full_08 6_final, scripts/check_cells.tcl |
+| core_clk skew, four groups | 80 ps | 69.3 ps final; 80.7 ps routed, extracted, before the ECO stage | full_08, scripts/clock_skew.tcl |
+| Insertion delay at SS | at most 450 ps | 357.2 to 426.5 ps final, trunk wires included | full_08 6_final, scripts/clock_skew.tcl |
+| Port skew, core_clk at SS | 47.15 ps | 11.7 ps | full_08 sign-off run |
+| Static IR drop | 2.4% at the workload | VDD 2.248%, VSS 2.351% | full_08 sign-off run |
+| Shift IR drop | 2.4% | VDD 0.424%, VSS 0.406% on the final netlist | full_08, scripts/shift_ir.sh |
+| Hold in func, shift, capture | closed at SS and FF | func +13.6 ps, shift +10.0 ps, capture +9.9 ps (all at FF, the worst corner) | full_08 sign-off run |
+| Slew, capacitance | Liberty limits | 0 pins over; worst slew 0.2953 ns against 0.32 at a clock gate's SE at SS, capacitance 18.78 fF against 23.04 | full_08 sign-off run |
+| Clock slew | 60 ps at TT | 48.9 ps, 0 of 14,118 register clock pins over | full_08 sign-off run |
 
-Each figure above was measured again, equal, by the release 1.0 run
-(runs/release_1.0.rst, section 4). Every full_07 figure comes from its whole sign-off run and the project's
-checks beside it (`make signoff SIGNOFF_RECORD=1`, runs/full_07.rst,
-sections 5 and 6, runs/signoff.csv written by it, and equal in the release
-bars run of section 7), except the skew before
-the ECO stage, which is from section 3 of that record; the others from the
-runs named.
+Every full_08 figure comes from its whole sign-off run and the project's
+checks beside it (`make -j3 signoff SIGNOFF_RECORD=1` with the flow of
+commit d3046f3, runs/full_08.rst, sections 7 and 8, runs/signoff.csv
+written by it), except the skew before the ECO stage, which is from
+section 5 of that record; the others from the runs named. They are the
+figures of the 1.1 outline before its release run. Release 1.0's figures
+are in runs/release_1.0.rst, section 4, and the margins of the two side by
+side in runs/full_08.rst, section 8: setup, the static drop on both rails,
+shift IR on `VSS`, power and skew are thinner than release 1.0's, each
+passing, with its cause given there.
 
 ## Status
 
@@ -122,24 +127,39 @@ Closed for release 1.1 (runs/full_08.rst, runs/checks_1_1.rst):
   edge, which brought the estimated VSS drop back to within 2% of release
   1.0's. full_08 reached global routing without overflow at +30.0 ps of
   setup, and routed with no violation.
+- ECO stage: its detailed route runs in sessions of its own on the saved,
+  repaired database, and after DRT-1231 (a pin of an untouched net without
+  access point) the next attempt also routes the nets of that pin's cell;
+  full_08 routed clean in the second attempt (runs/full_08.rst, section 6).
+- Test-mode hold timed and repaired again on the routed ECO database (stage
+  5_3_test_eco), after full_08's first sign-off run failed shift hold at FF
+  by 2.7 ps at two scan inputs: the ECO's functional round had rerouted an
+  upsized SRAM clock driver's net, and a hold session cannot see the true
+  delay of a buffer that splits a routed net (section 7).
+- full_08 signed off: SIGNOFF PASS (29 passed) in its record run, every own
+  check passing, utilization 48.27%, skew 69.3 ps, hold at FF +13.6,
+  +10.0 and +9.9 ps in func, shift and capture; runs/signoff.csv holds its
+  figures, and its margins stand beside release 1.0's in section 8 of its
+  record (scripts/margin_table.py).
 
 Open:
-- full_08's ECO stage, its whole sign-off run with the record of the new
-  figures (runs/signoff.csv), then the release 1.1 run from a fresh clone.
-  The routed, extracted block read 80.7 ps of skew against 80, from the
-  SRAM clocks of group 1 on one far-reaching tree net, and three slew pins
-  up to 330 ps against 320 at SS; the ECO stage now upsizes that net's
-  driver and repairs slew (runs/full_08.rst, section 5). Its detailed route
-  then stops on a pin without access point (DRT-1231, a scan flop's SE
-  pin), and retries in the same session kept 585 violations, so the
-  stage stops on that error until its second route runs in a session of
-  its own or the new cells keep off that pin (section 6). An SRAM clock
-  feed chosen by load and distance at the tree stage, the cure at the cause
-  of the skew, is not made yet.
-- Sign-off has not been run on the 377-row block, so none of its figures
-  is in the targets table yet. On the ECO database that the first retry left,
-  scripts/check_cells.tcl read 48.26% of utilization and 8.04% SLVT
-  (runs/full_08.rst, section 6).
+- The release 1.1 run: one `make signoff SIGNOFF_RELEASE=1` and `make
+  handoff RUN=release_1.1` on a fresh clone of the commit that records
+  full_08's sign-off, with runs/release_1.1.rst and its row in the release
+  table. Until then the README's release table has release 1.0 alone.
+- Thinner margins of full_08 than release 1.0's, each passing
+  (runs/full_08.rst, section 8): setup +13.7 ps against +15.6 (the same
+  non-directional DC path), static drop `VDD` 2.248% and `VSS` 2.351%
+  against 2.4% (153 `VSS` feed points against release 1.0's 162), shift
+  IR `VSS` 0.406%, power 57.90 mW against 57.71, skew 69.3 ps against 59.1
+  (the six SRAM clocks of group 1 on one tree net; the ECO stage's
+  upsizing of its driver is a stop-gap, and the feed chosen by load and
+  distance at the tree stage is not made yet). Restoring the ninth `VSS`
+  column of feed points and the tree-stage SRAM feed each need a new full
+  run.
+- The scan shift simulation of full_08 counts 416 flops that capture an
+  unknown value, against 288 in release 1.0; the difference was not
+  traced (the check passes, and unknown bits are not compared).
 - At the release bars, which count the design's own bench alone, mutant
   11 (the SRAM enable freed in shift, `~test_se` stuck at 1 in
   `u_source.u_bank3.macro_enable`) survives; the capture run with the
@@ -177,7 +197,9 @@ project's own checks (scripts/signoff.sh); its first run, or one with
 `SIGNOFF_RECORD=1`, writes the figures that later runs are compared with to
 runs/signoff.csv, and `SIGNOFF_RELEASE=1` adds the release bars. `ECO_ROUNDS=0` on any of them passes the routed database
 to fill with only the router's marked nets rerouted; the default is one ECO
-round, which full_07 ran. `make power-sources` regenerates
+round (stage 5_3_eco), followed by one pass of test-mode hold repair on the
+routed ECO database (stage 5_3_test_eco, added in full_08), each routing
+its edits in sessions of their own. `make power-sources` regenerates
 the IR feed points in signoff/ime_array.power.toml, and
 `make check-power-sources`, which CI and `make signoff` run, fails when the
 build's own power stage gives different ones. `build/` holds every
