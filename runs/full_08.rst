@@ -490,7 +490,11 @@ Thinner than release 1.0's, with their causes read from the reports:
   and ``u_source.u_bank2.u_macro_clock_buffer`` at the core's top edge).
   The grid has 153 ``VSS`` feed points against release 1.0's 162
   (section 3), and the die is 1.35 um lower; the ``VSS`` margin is 0.049
-  points. Restoring the ninth ``VSS`` column of feed points needs a new
+  points. The nine are those of the east column: its bumps sit at x =
+  409.22 um, 0.1 um inside the die's east edge, and only one strap of each
+  net lies under their pads (``VDD`` at 406.0 and ``VSS`` at 402.4 um in
+  signoff/ime_array.power.toml), where release 1.0's ``VSS`` bump there
+  covered two. Restoring the ninth ``VSS`` column of feed points needs a new
   phase of the bump array or its M9 straps, a change of the power stage
   and a full run.
 - Shift IR ``VSS`` 0.406% against 0.376%: the same cause, at the test
