@@ -19,13 +19,12 @@ needs to place, connect, time, supply and test the block.
 
 Some figures depend on the implementation run that produced the views.
 Each of them is given in a table whose source column names the run. The
-outline, pins, bumps and grid are those of the 377-row block (full_08, the
-implementation run of release 1.1). The figures marked full_07 come from
-the seventh full pass, release 1.0's 382-row outline with the same pins and
-macro row, whose sign-off run passed every item; those marked full_05 from
-the fifth on that outline, and those marked full_01 from the first, which
-was built on an earlier and smaller outline (383.40 x 97.47 um) and which
-no later run has replaced.
+outline, pins, bumps and grid are those of the 377-row block, and the
+figures marked full_08 come from the same run, the eighth full pass and the
+implementation run of release 1.1, whose whole sign-off run passed. The
+figures marked full_05 come from the fifth pass, on release 1.0's 382-row
+outline with the same pins and macro row, and no later run has replaced
+them.
 
 2 Views
 =======
@@ -163,15 +162,15 @@ The next table gives the clock figures of the latest sign-off run.
 ====================================== ======= ================================ ========================
 Figure                                 Corner  Value                            Source
 ====================================== ======= ================================ ========================
-``core_clk`` arrival at registers      SS      359.8 to 418.9 ps, mean 382.2    full_07 sign-off run
-``core_clk`` skew over four groups     SS      59.1 ps                          full_07 sign-off run
-Mean arrival at port registers         SS      354.9 ps                         full_07 sign-off run
-Mean arrival at port registers         TT      281.3 ps                         full_07 sign-off run
-Mean arrival at port registers         FF      241.3 ps                         full_07 sign-off run
-Model clock tree path, ``core_clk``    SS      313.7 ps min, 384.9 ps max       full_07 views
-Model clock tree path, ``core_clk``    TT      248.3 ps min, 322.0 ps max       full_07 views
-Model clock tree path, ``core_clk``    FF      211.5 ps min, 288.5 ps max       full_07 views
-Model clock tree path, ``test_clk``    SS      100.3 ps min, 105.4 ps max       full_07 views
+``core_clk`` arrival at registers      SS      357.2 to 426.5 ps, mean 385.1    full_08 sign-off run
+``core_clk`` skew over four groups     SS      69.3 ps                          full_08 sign-off run
+Mean arrival at port registers         SS      357.7 ps                         full_08 sign-off run
+Mean arrival at port registers         TT      282.8 ps                         full_08 sign-off run
+Mean arrival at port registers         FF      242.0 ps                         full_08 sign-off run
+Model clock tree path, ``core_clk``    SS      309.8 ps min, 392.1 ps max       full_08 views
+Model clock tree path, ``core_clk``    TT      243.7 ps min, 326.3 ps max       full_08 views
+Model clock tree path, ``core_clk``    FF      207.1 ps min, 292.5 ps max       full_08 views
+Model clock tree path, ``test_clk``    SS      100.2 ps min, 104.6 ps max       full_08 views
 ====================================== ======= ================================ ========================
 
 The arrivals at registers are late figures with the 5% derate, from
@@ -179,8 +178,8 @@ The arrivals at registers are late figures with the 5% derate, from
 bound. The model figures are rising edges without derate.
 
 The port slack in the functional mode is given below: after the tree
-(5_1_grt of full_05, placement parasitics, clock wires at M5; full_07's
-global route was not read by port) and at sign-off (full_07, final
+(5_1_grt of full_05, placement parasitics, clock wires at M5; full_08's
+global route was not read by port) and at sign-off (full_08, final
 extraction). Setup is at SS and hold at FF. The last row is the sign-off
 run's worst over every mode and corner.
 
@@ -193,21 +192,22 @@ Ports                          Setup (ps)     Hold (ps)      Source
 ``in_ready``                   +163.6         +160.9         full_05 5_1_grt
 ``out_data``                   +173.9         +99.0          full_05 5_1_grt
 ``out_valid``                  +261.8         +97.4          full_05 5_1_grt
-``in_data``                    +207.4         +14.7          full_07 sign-off run
-``in_valid``                   +243.3         +30.3          full_07 sign-off run
-``out_ready``                  +49.5          +25.3          full_07 sign-off run
-``in_ready``                   +147.8         +154.9         full_07 sign-off run
-``out_data``                   +211.2         +76.8          full_07 sign-off run
-``out_valid``                  +260.4         +105.9         full_07 sign-off run
-Whole block, every mode        +15.6          +4.9           full_07 sign-off run
+``in_data``                    +205.2         +16.9          full_08 sign-off run
+``in_valid``                   +241.8         +34.0          full_08 sign-off run
+``out_ready``                  +110.3         +28.8          full_08 sign-off run
+``in_ready``                   +219.6         +132.7         full_08 sign-off run
+``out_data``                   +203.8         +57.4          full_08 sign-off run
+``out_valid``                  +269.4         +73.6          full_08 sign-off run
+Whole block, every mode        +13.7          +9.9           full_08 sign-off run
 ============================== ============== ============== ========================
 
-The block's worst setup slack is in the functional mode at SS; its worst
-hold slack is in the shift mode at FF, on a scan input between registers
-of two clock gates of one group. Both pass, as does every other mode and
-corner.
+The block's worst setup slack is in the functional mode at SS. Its worst
+hold slack is in the capture mode at FF, on a path from
+``u_edge.beat_fields_q[164]``, clocked through group 1's mux, to
+``u_nondir.bank_window[164]``, clocked through group 0's. Both pass, as
+does every other mode and corner.
 
-The internal hold margins at FF are thin: +4.9 ps in shift and +6.1 ps in
+The internal hold margins at FF are thin: +10.0 ps in shift and +9.9 ps in
 capture. They were met with the clocks driven as the constraints drive
 them. A chip that brings ``test_clk`` or ``core_clk`` to the block with a
 slower edge, or that adds skew between the block's clock pins, takes it
@@ -399,25 +399,30 @@ The table gives the power and drop of the latest sign-off run.
 ================================ ========================================= ========================
 Figure                           Value                                     Source
 ================================ ========================================= ========================
-Power at the workload, SS        57.71 mW                                  full_07 sign-off run
-of which SRAMs                   31.92 mW                                  full_01 sign-off run B
-of which clock tree              6.68 mW                                   full_01 sign-off run B
-of which leakage                 2.85 mW                                   full_01 sign-off run B
-Power in shift                   21.46 mW                                  full_07, scripts/shift_ir.sh
-Drop at the workload, ``VDD``    2.213% (13.9 mV)                          full_07 sign-off run
-Drop at the workload, ``VSS``    2.257% (14.2 mV)                          full_07 sign-off run
-Drop in shift, ``VDD``           0.433% (2.73 mV), 0.542% at 1.25 times    full_07, scripts/shift_ir.sh
-Drop in shift, ``VSS``           0.376% (2.37 mV), 0.470% at 1.25 times    full_07, scripts/shift_ir.sh
+Power at the workload, SS        57.90 mW                                  full_08 sign-off run
+of which SRAMs                   31.92 mW                                  full_08 sign-off run
+of which clock tree              11.44 mW                                  full_08 sign-off run
+of which leakage                 3.12 mW                                   full_08 sign-off run
+Power in shift                   21.46 mW                                  full_08, scripts/shift_ir.sh
+Drop at the workload, ``VDD``    2.248% (14.2 mV)                          full_08 sign-off run
+Drop at the workload, ``VSS``    2.351% (14.8 mV)                          full_08 sign-off run
+Drop in shift, ``VDD``           0.424% (2.67 mV), 0.530% at 1.25 times    full_08, scripts/shift_ir.sh
+Drop in shift, ``VSS``           0.406% (2.56 mV), 0.508% at 1.25 times    full_08, scripts/shift_ir.sh
 ================================ ========================================= ========================
 
-The full_07 drop is within the block's limit of 2.4% on both rails, so at
-1.25 times the load the block uses 2.77% of the 3% on ``VDD`` and 2.82% on
-``VSS``; the chip's bumps, package and grid share the remaining 0.23% and
-0.18%. The worst ``VDD`` point is at the cost unit's second rate SRAM
-(``u_cost.u_rate1.u_macro``, 299.7, 81.6 um), the worst ``VSS`` point at
-a clock buffer of ``u_source.u_bank2`` (240.9, 102.1 um); in full_03, with each
-``VDD`` bump over one strap of its net, it read 2.62%. The full_01
-breakdown of the power is kept until a run reports it again.
+The full_08 drop is within the block's limit of 2.4% on both rails. At
+1.25 times the load the block uses 2.81% of the 3% on ``VDD``, which leaves
+0.19% to the chip's bumps, package and grid. On ``VSS`` it uses 2.94%, so
+the chip has only 0.06% (about 0.4 mV) left, against 0.18% with release
+1.0's block. The ``VSS`` drop rose with the loss of the nine ``VSS`` feed
+points of the east bump column, 153 against release 1.0's 162 (section
+6.2).
+
+The worst ``VDD`` point is at the cost unit's second rate SRAM
+(``u_cost.u_rate1.u_macro``, 299.7, 81.6 um), and the worst ``VSS`` point
+is at a clock buffer of ``u_source.u_bank2`` (240.9, 102.1 um), the same
+cells as in release 1.0. In full_03, with each ``VDD`` bump over one strap
+of its net, the ``VDD`` drop read 2.62%.
 
 7 Keep-outs and limits of the views
 ===================================
