@@ -502,13 +502,13 @@ Thinner than release 1.0's, with their causes read from the reports:
 - Power 57.90 mW against 57.71 (+0.3%): clock power 11.44 mW against
   11.30, from the upsized SRAM clock driver and the 441 test-mode hold
   buffers of the two ECO passes (248 in release 1.0).
-- Skew over the four groups, 69.3 ps against 59.1: the six SRAM clocks of
-  group 1 on one tree net (section 5); the ECO stage's upsizing took it
-  from 80.7 ps, and an SRAM clock feed chosen at the tree stage is the cure
-  at the cause.
+- Skew over the four groups, 69.3 ps against 59.1: the ECO stage's
+  upsizing of the SRAM clock feed took it from 80.7 ps (section 5), and
+  the final figure is set by group 3's latest flops, 20.7 ps later than
+  release 1.0's (section 10).
 - The scan shift simulation counts 416 flops that capture an unknown
   value, against 288 in release 1.0; they are unloaded as unknown and not
-  compared. The difference was not traced.
+  compared. Section 10 traces the difference to the random load pattern.
 
 9 State and next steps
 ======================
@@ -536,3 +536,92 @@ RUN=release_1.1``), expected to take about 4 h 25 min at eight threads
 route attempt, and 45 for the second test-mode pass). Later, and each needing a full run: the SRAM clock
 feed chosen at the tree stage, and the ninth ``VSS`` column of feed
 points.
+
+10 Traces on the signed-off block
+=================================
+
+Two differences against release 1.0 were traced on full_08's final
+database and netlist after its sign-off. Neither changes a figure of the
+sign-off run.
+
+The skew of 69.3 ps runs from ``u_nondir.u_satd.s2_last`` at 357.2 ps to
+``u_filter_intra.bank_window[280]`` at 426.5 ps. Group 0's earliest flop
+is within 2.6 ps of release 1.0's, and the growth is all at group 3's late
+end (426.5 ps against 405.8). The clock path to the latest flop, from a
+clock-expanded ``report_checks`` at SS on 6_final.spef (fanout, load fF,
+slew, delay, arrival in ps):
+
+::
+
+    17   67.12   73.11   35.92  268.27 ^ clkbuf_2_0__f_u_filter_intra.clk/Y (BUFx12_ASAP7_75t_SL)
+                151.02   46.51  314.78 ^ clkbuf_leaf_4_u_filter_intra.clk/A (BUFx8_ASAP7_75t_SL)
+    11   24.98   46.87   53.75  368.53 ^ clkbuf_leaf_4_u_filter_intra.clk/Y (BUFx8_ASAP7_75t_SL)
+     1    2.22   19.48   32.71  403.70 ^ clock_balance_518/Y (BUFx2_ASAP7_75t_L)
+     5    3.69   23.06   22.00  425.91 ^ u_filter_intra.g_bank[1].u_bank_gate.u_icg_clone_20/GCLK (ICGx2_ASAP7_75t_SL)
+
+Two tree-stage effects add up to the 20.7 ps:
+
+- The clock gate clustering split ``g_bank[1]``'s flops differently in the
+  narrower core, and five of them landed on one ICGx2 clone. At the tree
+  stage that clone read about 385 ps, below the balance target less its
+  15 ps band, so flow/clock_balance.tcl put one BUFx2 delay cell before
+  it. The balance step sizes its cells on 18 ps, and the cell costs 32.7
+  ps routed, which overshoots by about 9.5 ps. Release 1.0 had a delay
+  cell of the same kind, on an early leaf.
+- The level-2 branch ``clkbuf_2_0__f_u_filter_intra.clk`` is one BUFx12
+  driving 17 leaf buffers on 67 fF, as in release 1.0, but routed with more
+  M4 and no M6. Its far leaf input arrives 6.8 ps later, with 151 ps of
+  slew, and all 1,364 flops below it are 8 to 11 ps later than release
+  1.0's.
+
+Estimates on the same parasitics (runs/full_08_clock_whatif.tcl, an
+analysis session that resizes and reconnects tree cells and never writes
+the database) show what each change would give:
+
+========================================= ================== ==========
+Change                                    Group 3 latest, ps Skew, ps
+========================================= ================== ==========
+none                                      426.5              69.3
+level-2 driver to BUFx16f                 417.9              67.0
+delay cell removed                        417.0              67.0
+delay cell removed, driver to BUFx16f     408.5              67.0
+========================================= ================== ==========
+
+With group 3 repaired, the SRAM clock of ``u_source.u_bank3`` (424.2 ps)
+bounds the skew, so the cure needs both tree-stage changes: a level-2
+driver upsized where its branch carries more than about 50 fF, delay cells
+sized on their measured 32 ps, and the SRAM clock feed chosen by load and
+distance (section 5). Each changes the tree and needs a full run.
+
+The scan shift simulation's unknown captures were listed by
+scripts/scan_unknowns.sh, which runs the same testbench with a probe
+module beside it and fails unless its own count equals the testbench's
+(seen to fail on a chains file with 32 flops moved into a chain that has
+no scan port: ``SCAN UNKNOWNS FAIL: 416 flops listed, the testbench
+counted 448 unknown``). On both netlists every unknown is an SRAM read
+data register that is clocked while its macro's output is unknown,
+because the macros are held idle through shift and were never written. No
+register has an unknown clock. The registers by netlist:
+
+================================ ======== ===========
+Register                         full_08  Release 1.0
+================================ ======== ===========
+``u_cost.u_rate1.read_data``     32       32
+``u_edge.u_above0.read_data``    64       64
+``u_edge.u_above1.read_data``    64       64
+``u_source.u_bank0.read_data``   64       64
+``u_source.u_bank1.read_data``   64       0
+``u_source.u_bank2.read_data``   64       64
+``u_source.u_bank3.read_data``   64       0
+Total                            416      288
+================================ ======== ===========
+
+Each group of read data registers is clocked or held as a whole by its
+read gate, whose enable is the scan-loaded ``read_pending_q``. The chains
+are ordered by clock gate and placement, so the flops of banks 1 and 3
+moved in their chain (chain 4, position 555 against 532 and 321 against
+322), and the same random seed loaded them with the other value. With
+``+seed=2`` the counts turn round: 32 on full_08 and 128 on release 1.0,
+the latter exactly banks 1 and 3. The difference is the pattern's, not
+the hardware's.
+
