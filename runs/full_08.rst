@@ -576,7 +576,9 @@ Two tree-stage effects add up to the 20.7 ps:
 
 Estimates on the same parasitics (runs/full_08_clock_whatif.tcl, an
 analysis session that resizes and reconnects tree cells and never writes
-the database) show what each change would give:
+the database, 47 s at two threads) show what each change would give. The
+script ran with the flow's stage settings (``make -s print-env``) and
+``ODB``, ``SPEF`` and ``OUT`` pointing at full_08's 6_final files:
 
 ========================================= ================== ==========
 Change                                    Group 3 latest, ps Skew, ps
