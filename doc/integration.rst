@@ -20,8 +20,9 @@ needs to place, connect, time, supply and test the block.
 Some figures depend on the implementation run that produced the views.
 Each of them is given in a table whose source column names the run. The
 outline, pins, bumps and grid are those of the 377-row block, and the
-figures marked full_08 come from the same run, the eighth full pass and the
-implementation run of release 1.1, whose whole sign-off run passed. The
+figures marked release 1.1 come from that release's run (commit 5dc2c4f),
+whose databases equal those of full_08, its implementation run, stage for
+stage. The
 figures marked full_05 come from the fifth pass, on release 1.0's 382-row
 outline with the same pins and macro row, and no later run has replaced
 them.
@@ -162,15 +163,15 @@ The next table gives the clock figures of the latest sign-off run.
 ====================================== ======= ================================ ========================
 Figure                                 Corner  Value                            Source
 ====================================== ======= ================================ ========================
-``core_clk`` arrival at registers      SS      357.2 to 426.5 ps, mean 385.1    full_08 sign-off run
-``core_clk`` skew over four groups     SS      69.3 ps                          full_08 sign-off run
-Mean arrival at port registers         SS      357.7 ps                         full_08 sign-off run
-Mean arrival at port registers         TT      282.8 ps                         full_08 sign-off run
-Mean arrival at port registers         FF      242.0 ps                         full_08 sign-off run
-Model clock tree path, ``core_clk``    SS      309.8 ps min, 392.1 ps max       full_08 views
-Model clock tree path, ``core_clk``    TT      243.7 ps min, 326.3 ps max       full_08 views
-Model clock tree path, ``core_clk``    FF      207.1 ps min, 292.5 ps max       full_08 views
-Model clock tree path, ``test_clk``    SS      100.2 ps min, 104.6 ps max       full_08 views
+``core_clk`` arrival at registers      SS      357.2 to 426.5 ps, mean 385.1    release 1.1 sign-off run
+``core_clk`` skew over four groups     SS      69.3 ps                          release 1.1 sign-off run
+Mean arrival at port registers         SS      357.7 ps                         release 1.1 sign-off run
+Mean arrival at port registers         TT      282.8 ps                         release 1.1 sign-off run
+Mean arrival at port registers         FF      242.0 ps                         release 1.1 sign-off run
+Model clock tree path, ``core_clk``    SS      309.8 ps min, 392.1 ps max       release 1.1 views
+Model clock tree path, ``core_clk``    TT      243.7 ps min, 326.3 ps max       release 1.1 views
+Model clock tree path, ``core_clk``    FF      207.1 ps min, 292.5 ps max       release 1.1 views
+Model clock tree path, ``test_clk``    SS      100.2 ps min, 104.6 ps max       release 1.1 views
 ====================================== ======= ================================ ========================
 
 The arrivals at registers are late figures with the 5% derate, from
@@ -179,7 +180,7 @@ bound. The model figures are rising edges without derate.
 
 The port slack in the functional mode is given below: after the tree
 (5_1_grt of full_05, placement parasitics, clock wires at M5; full_08's
-global route was not read by port) and at sign-off (full_08, final
+global route was not read by port) and at sign-off (release 1.1, final
 extraction). Setup is at SS and hold at FF. The last row is the sign-off
 run's worst over every mode and corner.
 
@@ -192,13 +193,13 @@ Ports                          Setup (ps)     Hold (ps)      Source
 ``in_ready``                   +163.6         +160.9         full_05 5_1_grt
 ``out_data``                   +173.9         +99.0          full_05 5_1_grt
 ``out_valid``                  +261.8         +97.4          full_05 5_1_grt
-``in_data``                    +205.2         +16.9          full_08 sign-off run
-``in_valid``                   +241.8         +34.0          full_08 sign-off run
-``out_ready``                  +110.3         +28.8          full_08 sign-off run
-``in_ready``                   +219.6         +132.7         full_08 sign-off run
-``out_data``                   +203.8         +57.4          full_08 sign-off run
-``out_valid``                  +269.4         +73.6          full_08 sign-off run
-Whole block, every mode        +13.7          +9.9           full_08 sign-off run
+``in_data``                    +205.2         +16.9          release 1.1 sign-off run
+``in_valid``                   +241.8         +34.0          release 1.1 sign-off run
+``out_ready``                  +110.3         +28.8          release 1.1 sign-off run
+``in_ready``                   +219.6         +132.7         release 1.1 sign-off run
+``out_data``                   +203.8         +57.4          release 1.1 sign-off run
+``out_valid``                  +269.4         +73.6          release 1.1 sign-off run
+Whole block, every mode        +13.7          +9.9           release 1.1 sign-off run
 ============================== ============== ============== ========================
 
 The block's worst setup slack is in the functional mode at SS. Its worst
@@ -399,18 +400,18 @@ The table gives the power and drop of the latest sign-off run.
 ================================ ========================================= ========================
 Figure                           Value                                     Source
 ================================ ========================================= ========================
-Power at the workload, SS        57.90 mW                                  full_08 sign-off run
-of which SRAMs                   31.92 mW                                  full_08 sign-off run
-of which clock tree              11.44 mW                                  full_08 sign-off run
-of which leakage                 3.12 mW                                   full_08 sign-off run
-Power in shift                   21.46 mW                                  full_08, scripts/shift_ir.sh
-Drop at the workload, ``VDD``    2.248% (14.2 mV)                          full_08 sign-off run
-Drop at the workload, ``VSS``    2.351% (14.8 mV)                          full_08 sign-off run
-Drop in shift, ``VDD``           0.424% (2.67 mV), 0.530% at 1.25 times    full_08, scripts/shift_ir.sh
-Drop in shift, ``VSS``           0.406% (2.56 mV), 0.508% at 1.25 times    full_08, scripts/shift_ir.sh
+Power at the workload, SS        57.90 mW                                  release 1.1 sign-off run
+of which SRAMs                   31.92 mW                                  release 1.1 sign-off run
+of which clock tree              11.44 mW                                  release 1.1 sign-off run
+of which leakage                 3.12 mW                                   release 1.1 sign-off run
+Power in shift                   21.46 mW                                  release 1.1, scripts/shift_ir.sh
+Drop at the workload, ``VDD``    2.248% (14.2 mV)                          release 1.1 sign-off run
+Drop at the workload, ``VSS``    2.351% (14.8 mV)                          release 1.1 sign-off run
+Drop in shift, ``VDD``           0.424% (2.67 mV), 0.530% at 1.25 times    release 1.1, scripts/shift_ir.sh
+Drop in shift, ``VSS``           0.406% (2.56 mV), 0.508% at 1.25 times    release 1.1, scripts/shift_ir.sh
 ================================ ========================================= ========================
 
-The full_08 drop is within the block's limit of 2.4% on both rails. At
+The release 1.1 drop is within the block's limit of 2.4% on both rails. At
 1.25 times the load the block uses 2.81% of the 3% on ``VDD``, which leaves
 0.19% to the chip's bumps, package and grid. On ``VSS`` it uses 2.94%, so
 the chip has only 0.06% (about 0.4 mV) left, against 0.18% with release

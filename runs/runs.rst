@@ -57,6 +57,7 @@ full_08   305d864 ECO        +13.7 0     +11.8 0        0       6,341     42,549
 full_08   305d864 sign-off   +13.7 0     -2.7  0        0       6,341     42,549 um2 20,002 um2
 full_08   d3046f3 test ECO   n/a   n/a   +9.9  0        0       6,388     42,549 um2 20,006 um2
 full_08   d3046f3 sign-off   +13.7 0     +9.9  0        0       6,388     42,549 um2 20,006 um2
+rel_1.1   5dc2c4f sign-off   +13.7 0     +9.9  0        0       6,388     42,549 um2 20,006 um2
 ========= ======= ========== ===== ===== ===== ======== ======= ========= ========== ==========
 
 Records: full_08 (``full_08.rst``, the eighth pass in the 377-row core,
@@ -68,7 +69,8 @@ violations, its 305d864 rows the ECO stage with its route in sessions of
 its own and the first sign-off run, failing shift hold at FF, and its
 d3046f3 rows the second test-mode pass (hold read by the flow in shift and
 capture at FF; its functional timing was not read in the stage) and the
-record run, SIGNOFF PASS), rel_1.0 (``release_1.0.rst``, release 1.0, one ``make signoff
+record run, SIGNOFF PASS), rel_1.1 (``release_1.1.rst``, release 1.1, one ``make signoff
+SIGNOFF_RELEASE=1`` on a clean clone, equal to full_08 stage for stage), rel_1.0 (``release_1.0.rst``, release 1.0, one ``make signoff
 SIGNOFF_RELEASE=1`` on a clean clone, equal to full_07 stage for stage), full_07 (``full_07.rst``, the seventh pass with the gated
 registers timed in shift, through its whole sign-off run, whose only
 failures were the three pending rows with nothing left under them; its

@@ -9,8 +9,9 @@ SS, 0.63 V, 100 C.
 
 ![full_08 placement by unit](runs/full_08_units.png)
 
-*full_08 final placement (6_final, flow d3046f3, 377 rows, 409.32 x
-103.95 um), cells coloured by unit: directional lanes, non-directional,
+*Release 1.1 final placement (6_final of the release run at 5dc2c4f, 377
+rows, 409.32 x 103.95 um; `make pictures` on it draws full_08's picture
+byte for byte), cells coloured by unit: directional lanes, non-directional,
 filter intra, edge, input, sequencer, source, cost, rank and output; the
 eight SRAMs in the row on the north edge, pins in red. Release 1.0's
 placement, in the 382-row core, is runs/full_07_units.png.*
@@ -27,13 +28,14 @@ built, because a clone carries no tags.
 | Version | Commit built | Die | Utilization | Verdict | Record |
 |---|---|---|---|---|---|
 | 1.0 | 87fa597 | 414.72 x 105.30 um, 43,670 um2 | 46.91% | SIGNOFF PASS ime_array: 30 passed; not applicable: frozen, antenna, rebuilt, levels | runs/release_1.0.rst |
+| 1.1 | 5dc2c4f | 409.32 x 103.95 um, 42,549 um2 | 48.27% | SIGNOFF PASS ime_array: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels | runs/release_1.1.rst |
 
 Any release is rebuilt from its commit:
 
     git clone <repository> release && cd release
-    git checkout 87fa597
+    git checkout 5dc2c4f    # or 87fa597 for release 1.0
     make signoff SIGNOFF_RELEASE=1
-    make handoff RUN=release_1.0
+    make handoff RUN=release_1.1    # or RUN=release_1.0
 
 For release 1.0 that took 3 h 24 min at eight threads and gave the verdict
 above with every own check passing and the record check equal (19 of 19
@@ -41,45 +43,49 @@ figures); the hand-off check passed at SS, TT and FF (48, 20 and 20
 items). Commit 6564c35, which adds its record, changes only README.md,
 doc/integration.rst and runs/.
 
-Release 1.1 is in progress on main: the same RTL in a core of 377 rows
-(409.32 x 103.95 um die, 42,549 um2), sized for the 48.0% to 48.5%
-utilization that the requirements and the specification (section 8.1) set,
-with the macros and pins where release 1.0 had them. Its implementation
-run full_08 (runs/full_08.rst) is signed off with the flow of commit
-d3046f3: SIGNOFF PASS, 29 passed, in its record run, utilization 48.27%
-and every own check passing. The release run itself, from a fresh clone,
-has not been made yet; it is expected to take about 4 h 25 min.
+Release 1.1 is the same RTL in a core of 377 rows (409.32 x 103.95 um
+die, 42,549 um2), sized for the 48.0% to 48.5% utilization that the
+requirements and the specification (section 8.1) set, with the macros and
+pins where release 1.0 had them. Its release run took 4 h 38 min at eight
+threads and gave the verdict above with every own check passing,
+utilization 48.27% by the two-sided check on its final database, and the
+record check equal (19 of 19 figures, against full_08's record run); every
+stage's database equals full_08's, and the hand-off check passed at SS, TT
+and FF (48, 20 and 20 items). The sign-off command's lock check is not
+applicable in a clone outside the project's folder; `signoff lock` in the
+project's working tree, with the same tb/, passes. From 5dc2c4f to the
+commit that adds its record only README.md, doc/, runs/ and the
+diagnostic scripts/scan_unknowns.sh with its probe module change.
 
 ## Targets and results
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Clock, core_clk at SS | 943 ps | +13.7 ps setup (func, SS); every mode and corner passes | full_08 sign-off run |
-| Lane-cycles per 16x16 block | at most 1,890 | 1,792 (896 cycles x 2 lanes) | bench workload run in the full_08 sign-off run, RTL 0da915a |
+| Clock, core_clk at SS | 943 ps | +13.7 ps setup (func, SS); every mode and corner passes | release 1.1 sign-off run |
+| Lane-cycles per 16x16 block | at most 1,890 | 1,792 (896 cycles x 2 lanes) | bench workload run in the release 1.1 sign-off run, RTL 0da915a |
 | Directional lanes | 2 to 4 | 2 | runs/synth_01.rst |
-| Placed instances | about 50,000 (plan corrected to about 100,000) | 102,089 cells on the final database (taps, fill excluded) | full_08 6_final, scripts/check_cells.tcl |
-| Die area | at most 43,700 um2 | 42,549 um2 (409.32 x 103.95 um) | full_08 floorplan, scripts/check_floorplan.tcl |
-| Utilization | 48% (48.0% to 48.5%, specification section 8.1) | 48.27% | full_08 6_final, scripts/check_cells.tcl |
-| SLVT share | at most 35% | 8.03% of cells | full_08 6_final, scripts/check_cells.tcl |
-| core_clk skew, four groups | 80 ps | 69.3 ps final; 80.7 ps routed, extracted, before the ECO stage | full_08, scripts/clock_skew.tcl |
-| Insertion delay at SS | at most 450 ps | 357.2 to 426.5 ps final, trunk wires included | full_08 6_final, scripts/clock_skew.tcl |
-| Port skew, core_clk at SS | 47.15 ps | 11.7 ps | full_08 sign-off run |
-| Static IR drop | 2.4% at the workload | VDD 2.248%, VSS 2.351% | full_08 sign-off run |
-| Shift IR drop | 2.4% | VDD 0.424%, VSS 0.406% on the final netlist | full_08, scripts/shift_ir.sh |
-| Hold in func, shift, capture | closed at SS and FF | func +13.6 ps, shift +10.0 ps, capture +9.9 ps (all at FF, the worst corner) | full_08 sign-off run |
-| Slew, capacitance | Liberty limits | 0 pins over; worst slew 0.2953 ns against 0.32 at a clock gate's SE at SS, capacitance 18.78 fF against 23.04 | full_08 sign-off run |
-| Clock slew | 60 ps at TT | 48.9 ps, 0 of 14,118 register clock pins over | full_08 sign-off run |
+| Placed instances | about 50,000 (plan corrected to about 100,000) | 102,089 cells on the final database (taps, fill excluded) | release 1.1 6_final, scripts/check_cells.tcl |
+| Die area | at most 43,700 um2 | 42,549 um2 (409.32 x 103.95 um) | release 1.1 floorplan, scripts/check_floorplan.tcl |
+| Utilization | 48% (48.0% to 48.5%, specification section 8.1) | 48.27% | release 1.1 6_final, scripts/check_cells.tcl |
+| SLVT share | at most 35% | 8.03% of cells | release 1.1 6_final, scripts/check_cells.tcl |
+| core_clk skew, four groups | 80 ps | 69.3 ps final; 80.7 ps routed, extracted, before the ECO stage | release 1.1 6_final (final), full_08 section 5 (before ECO), scripts/clock_skew.tcl |
+| Insertion delay at SS | at most 450 ps | 357.2 to 426.5 ps final, trunk wires included | release 1.1 6_final, scripts/clock_skew.tcl |
+| Port skew, core_clk at SS | 47.15 ps | 11.7 ps | release 1.1 sign-off run |
+| Static IR drop | 2.4% at the workload | VDD 2.248%, VSS 2.351% | release 1.1 sign-off run |
+| Shift IR drop | 2.4% | VDD 0.424%, VSS 0.406% on the final netlist | release 1.1, scripts/shift_ir.sh |
+| Hold in func, shift, capture | closed at SS and FF | func +13.6 ps, shift +10.0 ps, capture +9.9 ps (all at FF, the worst corner) | release 1.1 sign-off run |
+| Slew, capacitance | Liberty limits | 0 pins over; worst slew 0.2953 ns against 0.32 at a clock gate's SE at SS, capacitance 18.78 fF against 23.04 | release 1.1 sign-off run |
+| Clock slew | 60 ps at TT | 48.9 ps, 0 of 14,118 register clock pins over | release 1.1 sign-off run |
 
-Every full_08 figure comes from its whole sign-off run and the project's
-checks beside it (`make -j3 signoff SIGNOFF_RECORD=1` with the flow of
-commit d3046f3, runs/full_08.rst, sections 7 and 8, runs/signoff.csv
-written by it), except the skew before the ECO stage, which is from
-section 5 of that record; the others from the runs named. They are the
-figures of the 1.1 outline before its release run. Release 1.0's figures
-are in runs/release_1.0.rst, section 4, and the margins of the two side by
-side in runs/full_08.rst, section 8: setup, the static drop on both rails,
-shift IR on `VSS`, power and skew are thinner than release 1.0's, each
-passing, with its cause given there.
+Every release 1.1 figure comes from its release run (`make signoff
+SIGNOFF_RELEASE=1` on a fresh clone of 5dc2c4f, runs/release_1.1.rst,
+sections 3 to 5), except the skew before the ECO stage, which is from
+full_08's record (section 5), whose databases the release run equals
+stage for stage; the others from the runs named. Release 1.0's figures are
+in runs/release_1.0.rst, section 4, and the margins of the two releases
+side by side in runs/release_1.1.rst, section 6: setup, the static drop on
+both rails, shift IR on `VSS`, power and skew are thinner than release
+1.0's, each passing, with its cause given there.
 
 ## Status
 
@@ -142,24 +148,26 @@ Closed for release 1.1 (runs/full_08.rst, runs/checks_1_1.rst):
   figures, and its margins stand beside release 1.0's in section 8 of its
   record (scripts/margin_table.py).
 
+- Release 1.1: one `make signoff SIGNOFF_RELEASE=1` on a fresh clone of
+  5dc2c4f with an empty build/, SIGNOFF PASS and every own check passing,
+  utilization 48.27%, every stage equal to full_08's, and its hand-off set
+  checked (runs/release_1.1.rst).
+- The scan shift simulation's 416 unknown captures (288 in release 1.0)
+  traced by scripts/scan_unknowns.sh: SRAM read data registers clocked
+  while their idle macro's output is unknown, a count that follows the
+  random load pattern (runs/full_08.rst, section 10).
+
 Open:
-- The release 1.1 run: one `make signoff SIGNOFF_RELEASE=1` and `make
-  handoff RUN=release_1.1` on a fresh clone of the commit that records
-  full_08's sign-off, with runs/release_1.1.rst and its row in the release
-  table. Until then the README's release table has release 1.0 alone.
-- Thinner margins of full_08 than release 1.0's, each passing
-  (runs/full_08.rst, section 8): setup +13.7 ps against +15.6 (the same
+- Thinner margins of release 1.1 than release 1.0's, each passing
+  (runs/release_1.1.rst, section 6): setup +13.7 ps against +15.6 (the same
   non-directional DC path), static drop `VDD` 2.248% and `VSS` 2.351%
   against 2.4% (153 `VSS` feed points against release 1.0's 162), shift
-  IR `VSS` 0.406%, power 57.90 mW against 57.71, skew 69.3 ps against 59.1
-  (the six SRAM clocks of group 1 on one tree net; the ECO stage's
-  upsizing of its driver is a stop-gap, and the feed chosen by load and
-  distance at the tree stage is not made yet). Restoring the ninth `VSS`
-  column of feed points and the tree-stage SRAM feed each need a new full
-  run.
-- The scan shift simulation of full_08 counts 416 flops that capture an
-  unknown value, against 288 in release 1.0; the difference was not
-  traced (the check passes, and unknown bits are not compared).
+  IR `VSS` 0.406%, power 57.90 mW against 57.71, skew 69.3 ps against 59.1.
+  The skew is set by group 3's latest flops, behind a balance delay cell
+  that costs 32.7 ps where the balance step assumes 18 ps and a level-2
+  branch of one BUFx12 on 67 fF; with both changed, the SRAM clock feed of
+  group 1 bounds it (runs/full_08.rst, section 10). The tree-stage changes
+  and the ninth `VSS` column of feed points each need a new full run.
 - At the release bars, which count the design's own bench alone, mutant
   11 (the SRAM enable freed in shift, `~test_se` stuck at 1 in
   `u_source.u_bank3.macro_enable`) survives; the capture run with the
