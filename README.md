@@ -187,6 +187,10 @@ which alone decides sign-off), OpenROAD and OpenROAD-flow-scripts
 (`$FLOW_HOME`), Yosys with the slang front end, Verilator, Icarus Verilog,
 KLayout and Python 3.
 
+`scripts/scan_unknowns.sh NETLIST CHAINS` runs the scan shift
+simulation with a probe beside the testbench and lists each flop that
+captures an unknown value, with its cause (an unknown clock or data).
+
 `make ir-estimate` and `make reads` (with `READ_STAGE`, default 5_1_grt)
 give the static IR drop estimate and the slack, slew and capacitance of
 every mode and corner before detailed routing.
