@@ -7,7 +7,7 @@ each by SATD plus lambda times a tabled rate, and returns the best four. It is
 one flat block in ASAP7 with eight SRAM macros, built for 943 ps (1.06 GHz) at
 SS, 0.63 V, 100 C.
 
-![full_08 placement by unit](runs/full_08_units.png)
+![Release 1.1 placement by unit](runs/full_08_units.png)
 
 *Release 1.1 final placement (6_final of the release run at 5dc2c4f, 377
 rows, 409.32 x 103.95 um; `make pictures` on it draws full_08's picture
