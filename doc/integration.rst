@@ -120,14 +120,14 @@ Pins                 Edge    Layer  Position (um)                               
 ``out_valid``        south   M5     174.876
 ``out_data[63:0]``   south   M5     175.884 (bit 0) to 238.860 (bit 63)         0.96 to 1.01
 ``out_ready``        south   M5     239.868
-``scan_out[15:0]``   west    M4     43.164 (bit 0) down to 2.460 (bit 15)       2.69 to 2.74
+``scan_out[15:0]``   west    M4     43.164 (bit 0) down to 2.460 (bit 15)       2.688 to 2.736
 ``core_rst_n``       west    M4     45.852
 ``core_clk``         west    M4     48.588
 ``test_clk``         west    M4     51.276
 ``test_rst_n``       west    M4     54.012
 ``test_mode``        west    M4     56.700
 ``scan_en``          west    M4     59.436
-``scan_in[15:0]``    west    M4     62.172 (bit 0) up to 102.876 (bit 15)       2.69 to 2.74
+``scan_in[15:0]``    west    M4     62.172 (bit 0) up to 102.876 (bit 15)       2.688 to 2.736
 ==================== ======= ====== =========================================== ===========
 
 The input pins lie over the macro row and reach the input unit on M5 and

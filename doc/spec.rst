@@ -271,12 +271,13 @@ Synthesized cells and macros       17,428.2 um2, 42.05% of the core
 Final cells, taps and macros       48.0% to 48.5% of the core
 Macro row                          60.48 to 102.48 um in y, from x = 110.808 um
 Output pins                        centred at x = 207.36 um
-West pins                          spread over y = 1.08 to 104.22 um
+West pins                          38 centres from y = 2.460 to 102.876 um, 2.688 to 2.736 um apart
 Band below the macro row           59.40 um high
 ================================== ==========================================
 
-The floorplan check holds the built outline, the macro row's west end and
-the pin spans to these figures, and the cell check holds the final
+The floorplan check holds the built outline, the macro row's west end, the
+output pins' centre and the west pins' centres and pitch to these figures,
+with every west pin on an M4 track, and the cell check holds the final
 utilization to 48.0% to 48.5%.
 
 8.2 Macro row

@@ -67,9 +67,9 @@ place_row $names M5 south [expr {$centre - $half}] [expr {$centre + $half}]
 
 # ---------------------------------------------------------------- west
 # Clock, reset and test pins at the west end, north to south, with the two
-# clocks at the middle of the edge. They are spread over y = 1.08 to
-# 104.22 um, release 1.0's core, and the top pin must stay below the core's
-# north edge.
+# clocks at the middle of the edge. Spread over y = 1.08 to 104.22 um,
+# release 1.0's core, and snapped to the M4 tracks, their centres run from
+# 2.460 to 102.876 um. The top pin must stay below the core's north edge.
 set names [concat [lreverse [bus scan_in 16]] scan_en test_mode test_rst_n test_clk \
                   core_clk core_rst_n [bus scan_out 16]]
 set west_from [expr {round(1.08 * $dbu)}]

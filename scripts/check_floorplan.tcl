@@ -15,10 +15,13 @@ set die_goal    43700.0
 
 # The macro row and the output and west pins stay where release 1.0 put
 # them, because the neighbours of every array are pinned to them.
-set macro_row_west   110.808
-set output_centre    207.36
-set west_pins_bottom 1.08
-set west_pins_top    104.22
+set macro_row_west 110.808
+set output_centre  207.36
+set west_pin_count 38
+set west_pin_first 2.460
+set west_pin_last  102.876
+set west_pitch_min 2.688
+set west_pitch_max 2.736
 
 read_db $::env(FLOW_DIR)/$::env(STAGE).odb
 
@@ -266,11 +269,10 @@ if {[llength $misplaced]} {
   pass "[llength [$block getBTerms]] pins on their planned edges"
 }
 
-# Each row of pins is spread evenly and then snapped to its layer's
-# tracks, so its ends are held to one track pitch.
+# The output pins are spread evenly and then snapped to the M5 tracks, so
+# their centre is held to one track pitch.
 set tech [ord::get_db_tech]
 set south_pitch [[$tech findLayer M5] getPitch]
-set west_pitch  [[$tech findLayer M4] getPitch]
 set pin_failures $failures
 
 if {[llength $output_x] < 2} {
@@ -282,21 +284,43 @@ if {[llength $output_x] < 2} {
   }
 }
 
-if {[llength $west_y] < 2} {
-  fail "[llength $west_y] pins on the west edge"
+# west pins by centre and pitch
+set west_y [lsort -real $west_y]
+if {[llength $west_y] != $west_pin_count} {
+  fail "[llength $west_y] pins on the west edge, specified $west_pin_count"
 } else {
-  set lowest  [tcl::mathfunc::min {*}$west_y]
-  set highest [tcl::mathfunc::max {*}$west_y]
-  set step    [expr {($highest - $lowest) / ([llength $west_y] - 1)}]
-  set bottom  [expr {$lowest - $step / 2}]
-  set top     [expr {$highest + $step / 2}]
-  if {abs($bottom - $west_pins_bottom * $dbu) > $west_pitch || abs($top - $west_pins_top * $dbu) > $west_pitch} {
-    fail "west pins span y = [um $bottom] to [um $top] um, not $west_pins_bottom to $west_pins_top um"
+  set lowest  [lindex $west_y 0]
+  set highest [lindex $west_y end]
+  if {abs($lowest - $west_pin_first * $dbu) >= 1 || abs($highest - $west_pin_last * $dbu) >= 1} {
+    fail "west pin centres from y = [um $lowest] to [um $highest] um, specified $west_pin_first to $west_pin_last um"
+  }
+  set pitches {}
+  foreach below [lrange $west_y 0 end-1] above [lrange $west_y 1 end] {
+    lappend pitches [expr {$above - $below}]
+  }
+  set narrowest [tcl::mathfunc::min {*}$pitches]
+  set widest    [tcl::mathfunc::max {*}$pitches]
+  if {$narrowest < round($west_pitch_min * $dbu) || $widest > round($west_pitch_max * $dbu)} {
+    fail "west pin pitch [um $narrowest] to [um $widest] um, specified $west_pitch_min to $west_pitch_max um"
+  }
+  set tracks [$block findTrackGrid [$tech findLayer M4]]
+  if {$tracks == "NULL"} {
+    fail "no M4 tracks to hold the west pins to"
+  } else {
+    set off_track 0
+    foreach y $west_y {
+      if {[lsearch -exact -integer [$tracks getGridY] [expr {round($y)}]] < 0} {
+        incr off_track
+      }
+    }
+    if {$off_track > 0} {
+      fail "$off_track west pins off the M4 tracks"
+    }
   }
 }
 
 if {$failures == $pin_failures} {
-  pass "output pins centred at x = [um $centre] um, west pins over y = [um $bottom] to [um $top] um"
+  pass "output pins centred at x = [um $centre] um, west pin centres from y = [um $lowest] to [um $highest] um at [um $narrowest] to [um $widest] um"
 }
 
 # ---------------------------------------------------------------- layers
