@@ -24,6 +24,9 @@ its outline to 48% (release 1.1) was reviewed once for faults at limits and
 across the change of outline. It gave DR14 to DR19 (section 3), and the job
 carries every fix.
 
+The base-layer revision (release 1.2) was reviewed in the same way and
+gave DR20 to DR25 (section 4).
+
 2 Faults and fixes
 ==================
 
@@ -185,9 +188,53 @@ DR19  CI's floorplan check compared the        medium ``scripts/check_floorplan.
                                                       positions.
 ===== ======================================== ====== ========================================= ==========================================
 
-The release 1.1 run named in the table has not been made yet. So far the
-implementation run full_08 (runs/full_08.rst) covers DR15 (bumps, feed
-points and the static drop estimate against release 1.0's), DR17 (pin and
-macro positions) and DR18 (the reads at global routing and on the routed,
-extracted block before the ECO stage), and checks_1_1 covers DR14, DR16 and
-DR19.
+The release 1.1 run (runs/release_1.1.rst) covers DR15, DR17 and DR18,
+and checks_1_1 covers DR14, DR16 and DR19.
+
+4 Review of the base-layer revision
+===================================
+
+Release 1.2 adds spare cells to release 1.1's layout, cures its skew and
+``VSS`` drop at the stages that cause them, and adds a metal-only stage. The
+job was reviewed once for faults in ordinary operation, at mode changes and
+against the budgets, and gave DR20 to DR25. The table gives them in the same
+form as section 2.
+
+===== ======================================== ====== ========================================= ==========================================
+Id    Failing case                             Sev.   Fix                                       Covered by
+===== ======================================== ====== ========================================= ==========================================
+DR20  Spare flops left unclocked, with SE and  high   A spare flop is an ordinary scan flop     The scan rules, the floorplan check and
+      SI tied and on no chain, stop the stitch        whose D alone is tied. It is clocked from CI's enable check on the release 1.2
+      stage (their clock reaches no group             an ungated clock of the nearest stagger   run, and the scan shift simulation
+      mux), and stitched later they fail the          group, takes that group's scan enable     through the longer chains.
+      scan rules, the floorplan check and CI's        and is stitched into its chains, which
+      constant-enable check.                          stay balanced within one flop.
+DR21  A dont_touch spare flop stops the tree   high   dont_touch holds the spare gates and tie  The tree and ECO stages of the release
+      builder, and an unclocked one breaks the        cells only. Spare flops are held by       1.2 run, with the spares checked after
+      register walks of the balance and ECO           fixed placement and are ordinary sinks of every stage.
+      stages (a tie cell read as a clock              the tree.
+      driver, or a register without an
+      arrival).
+DR22  A second ``VSS`` strap under the east    medium The grid is changed where the IR map      The IR estimate at global routing against
+      bump column does not fit inside the die         shows the drop, with bumps, die and       full_08's, and the sign-off drop with its
+      at the 10 um pitch, and the worst               supply pins kept. ``VSS`` must be at most worst points, in the release 1.2 record.
+      ``VSS`` point (2.351%) lies 168 um away         2.257% at sign-off and 2.159% on the
+      at the north edge, so that change would         estimate at global routing.
+      cure nothing.
+DR23  A metal-only variant judged by the       medium The variant is judged by a whole sign-off The trial's sign-off run in the release
+      frozen comparison alone passes a routing        run under its own configuration, with the 1.2 record.
+      with shorts, since that comparison reads        same limits and a frozen table that keeps
+      cells, places, pins and outline only.           base layers, pins and outline.
+DR24  A spare flop taken into a fix with its   medium Covered by DR20. Every spare flop is on   The scan rules and chain lengths on the
+      SE tied and on no chain breaks full             its chain from the start, so a fix        trial variant.
+      scan, and adding it to a chain later            rewires only its D and Q.
+      unbalances the chains.
+DR25  A rebuilt tree moves the mean            medium That arrival stays within 10 ps of        Both releases' arrivals side by side in
+      ``core_clk`` arrival at the port                release 1.1's, or the integration notes   the release 1.2 record.
+      registers (357.7 ps at SS in release            and the timing model give the new figure
+      1.1), which the chip matches at the             as a change of interface.
+      neighbours.
+===== ======================================== ====== ========================================= ==========================================
+
+The release 1.2 run has not been made yet, so no row of this table is
+covered so far.
