@@ -64,7 +64,7 @@ CONSTRAINTS := $(PROJECT_ROOT)/constraints/func.sdc $(PROJECT_ROOT)/constraints/
 SCAN_CONSTRAINTS := $(CONSTRAINTS) $(PROJECT_ROOT)/constraints/scan.sdc
 MODES       := func shift capture
 
-.PHONY: all synth floorplan place cts route views signoff power-sources check-power-sources ci-flow check-floorplan reports clean-flow FORCE
+.PHONY: all synth floorplan place cts route views signoff power-sources check-power-sources ci-flow check-floorplan check-spares reports clean-flow FORCE
 all: views
 
 # ---------------------------------------------------------------- stamps
@@ -118,7 +118,11 @@ floorplan: $(FLOW)/2_6_scan.odb
 PLACE_SETTINGS := $(PLACE_DENSITY) $(BACKEND_DONT_USE)
 
 $(eval $(call stage,3_1_global,$(FLOW)/2_6_scan.odb $(CONSTRAINTS),global_place.tcl,$(PLACE_SETTINGS)))
-$(eval $(call stage,3_2_stitch,$(FLOW)/3_1_global.odb $(PROJECT_ROOT)/flow/scan_stitch.tcl,stitch.tcl,))
+$(eval $(call stage,3_2_stitch,$(FLOW)/3_1_global.odb $(PROJECT_ROOT)/flow/spares.tcl $(PROJECT_ROOT)/flow/scan_stitch.tcl,stitch.tcl,))
+
+# The stitch stage also writes the spare cells' manifest.
+$(FLOW)/spares.txt: $(FLOW)/3_2_stitch.odb
+
 $(eval $(call stage,3_3_test_nets,$(FLOW)/3_2_stitch.odb $(SCAN_CONSTRAINTS),test_nets.tcl,$(PLACE_SETTINGS)))
 $(eval $(call stage,3_4_repair,$(FLOW)/3_3_test_nets.odb $(SCAN_CONSTRAINTS),repair.tcl,$(PLACE_SETTINGS)))
 $(eval $(call stage,3_place,$(FLOW)/3_4_repair.odb,detail_place.tcl,))
@@ -159,13 +163,18 @@ $(FLOW)/6_final.def $(FLOW)/6_final.v $(FLOW)/6_final.spef $(FLOW)/6_final.sdc: 
 
 # The SRAMs have no layout in the platform, so their cells stay empty in the
 # GDS and are listed as such.
-$(FLOW)/6_final.gds: $(FLOW)/6_final.odb
-	@mkdir -p $(ORFS_RESULTS) $(LOGS) $(FLOW)/orfs/logs/asap7/$(DESIGN_NICKNAME)/base
-	cp $(FLOW)/6_final.def $(ORFS_RESULTS)/6_final.def
+# flow folder
+define gds
+	@mkdir -p $(1)/orfs/results/asap7/$(DESIGN_NICKNAME)/base $(1)/logs $(1)/orfs/logs/asap7/$(DESIGN_NICKNAME)/base
+	cp $(1)/6_final.def $(1)/orfs/results/asap7/$(DESIGN_NICKNAME)/base/6_final.def
 	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(PROJECT_ROOT)/flow/config.mk \
-	  WORK_HOME=$(FLOW)/orfs PROJECT_ROOT=$(PROJECT_ROOT) GDS_ALLOW_EMPTY='fakeram.*' \
-	  do-gds 2>&1 | tee $(LOGS)/6_gds.log
-	cp $(ORFS_RESULTS)/6_final.gds $@
+	  WORK_HOME=$(1)/orfs PROJECT_ROOT=$(PROJECT_ROOT) GDS_ALLOW_EMPTY='fakeram.*' \
+	  do-gds 2>&1 | tee $(1)/logs/6_gds.log
+	cp $(1)/orfs/results/asap7/$(DESIGN_NICKNAME)/base/6_final.gds $(1)/6_final.gds
+endef
+
+$(FLOW)/6_final.gds: $(FLOW)/6_final.odb
+	$(call gds,$(FLOW))
 
 # ---------------------------------------------------------------- hand-off views
 # One session a corner for the timing models. The SS session also writes the
@@ -220,6 +229,26 @@ check-handoff:
 	    $(RUN_TCL) scripts/check_handoff.tcl 2>&1 | tee $(LOGS)/check_handoff_$$corner.log || status=1; \
 	done; \
 	exit $$status
+
+# ---------------------------------------------------------------- metal-only change
+# A variant of the final database that changes M1 to M7 and their vias only
+# (make metal-eco METAL_EDIT=file METAL_VARIANT=name), in a folder of its own
+# beside the flow's, with its own final database, views and GDS.
+METAL_VARIANT ?= trial
+METAL_EDIT    ?=
+METAL_DIR     := $(abspath $(FLOW)/../metal_$(METAL_VARIANT))
+
+.PHONY: metal-eco
+metal-eco: $(FLOW)/6_final.odb
+	@test -n '$(METAL_EDIT)' || { echo "metal-eco needs METAL_EDIT"; exit 1; }
+	@rm -rf $(METAL_DIR)
+	@mkdir -p $(METAL_DIR)/logs $(METAL_DIR)/reports
+	@echo "openroad flow/metal_eco.tcl into $(METAL_DIR)"
+	@$(RUN_ENV) FLOW_DIR=$(METAL_DIR) METAL_BASE=$(FLOW)/6_final.odb METAL_EDIT=$(abspath $(METAL_EDIT)) \
+	  $(RUN_TCL) flow/metal_eco.tcl 2>&1 | tee $(METAL_DIR)/logs/5_4_metal.log
+	@echo "openroad flow/final.tcl in $(METAL_DIR)"
+	@$(RUN_ENV) FLOW_DIR=$(METAL_DIR) $(RUN_TCL) flow/final.tcl 2>&1 | tee $(METAL_DIR)/logs/6_final.log
+	$(call gds,$(METAL_DIR))
 
 # ---------------------------------------------------------------- pictures
 # The final placement coloured by unit, and the clock tree's upper levels,
@@ -286,6 +315,13 @@ CHECK_STAGE ?= 3_place
 check-floorplan: $(FLOW)/$(CHECK_STAGE).odb
 	@echo "openroad scripts/check_floorplan.tcl on $(CHECK_STAGE)"
 	@$(RUN_ENV) STAGE=$(CHECK_STAGE) $(RUN_TCL) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
+
+# The spare cells against the manifest of the stitch stage. Every stage from
+# the stitch on runs the same check before it saves its database.
+check-spares: $(FLOW)/$(CHECK_STAGE).odb $(FLOW)/spares.txt
+	@mkdir -p $(LOGS)
+	@echo "openroad scripts/check_spares.tcl on $(CHECK_STAGE)"
+	@$(RUN_ENV) STAGE=$(CHECK_STAGE) $(RUN_TCL) scripts/check_spares.tcl 2>&1 | tee $(LOGS)/check_spares.log
 
 # CI: through global placement and scan stitching, then constraints, macros and supplies in
 # every mode, the floorplan rules, the IR feed points, and the early sign-off

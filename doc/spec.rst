@@ -231,7 +231,8 @@ constant.
 
 Groups are contiguous spans of the strip, and no group holds more than 30%
 of the scanned flops. The map below gives the flop counts of the stitched
-netlist with two lanes (14,101 scanned flops, in chains of 881 or 882).
+netlist with two lanes (14,101 scanned flops). With the 48 spare flops of
+section 8.5 the chains hold 14,149 flops, 884 or 885 each.
 
 ======= =================================================== ========== =======
 Group   Units                                               Flops      Share
@@ -365,6 +366,91 @@ gate's controller input is driven the same way, beside the gate.
 The static test nets ``test_mode`` and ``scan_en`` are buffered as trees
 with repeaters, like any other net, because the slew limit applies to them
 too.
+
+8.5 Spare cells
+---------------
+
+Islands of spare cells let a later functional fix be made in metal alone
+(M1 to M7 and their vias). There are 24 islands, one at the centre of each
+tile of an 8 by 3 division of the core. The islands stand 50.9 um apart in
+x and 33.9 um in y, which leaves no point of a tile more than 30.6 um from
+its centre. The four tile centres of the top row that fall on the macro row
+move along their row into the nearest channel between the macros. Every
+register of the placed design then lies within 32.8 um of an island
+centre, and all but 45 of 14,118 within 30 um. The table gives the island
+centres.
+
+============ ====================================================== ========
+Row          Centres, x (um)                                        y (um)
+============ ====================================================== ========
+0 (south)    26.5, 77.4, 128.3, 179.2, 230.1, 281.0, 331.9, 382.8   18.0
+1            26.5, 77.4, 128.3, 179.2, 230.1, 281.0, 331.9, 382.8   52.0
+2 (north)    26.5, 77.4, 135.5, 189.0, 242.4, 287.5, 331.9, 382.8   85.9
+============ ====================================================== ========
+
+Islands are numbered from 00 in the south-west, row by row, and a cell is
+named ``spare_<island>_<role>``. Each island holds the 18 cells of the next
+table, 2.19 um2 in a block of about 2 x 2 um, so the 24 islands add
+52.5 um2, 0.13 points of utilization. Inverters and buffers serve most
+fixes, in polarity, fanout and drive, so they come in two strengths. NAND
+and NOR gates build any small function and come twice, one each of AND,
+OR, XOR and the AOI22 and OAI22 pair (a select with an inverter) cover the
+rest, and two scan flops allow a missing state bit or pipeline stage. All
+are LVT, so the spares do not count against the SLVT share, and they avoid
+the masters that the back end may not use.
+
+=============== ========================= ====== ======================================
+Role            Master                    Count  Inputs
+=============== ========================= ====== ======================================
+``tie_high``    TIEHIx1_ASAP7_75t_L       1      drives the island's high inputs
+``tie_low``     TIELOx1_ASAP7_75t_L       1      drives the island's low inputs
+``flop_0..1``   SDFHx1_ASAP7_75t_L        2      D low; clock, SE and SI as any scan flop
+``inv_0..1``    INVx2_ASAP7_75t_L         2      low
+``inv_strong``  INVx4_ASAP7_75t_L         1      low
+``buf``         BUFx2_ASAP7_75t_L         1      low
+``buf_strong``  BUFx4_ASAP7_75t_L         1      low
+``nand_0..1``   NAND2x1_ASAP7_75t_L       2      high
+``nor_0..1``    NOR2x1_ASAP7_75t_L        2      low
+``and``         AND2x2_ASAP7_75t_L        1      high
+``or``          OR2x2_ASAP7_75t_L         1      low
+``xor``         XOR2x1_ASAP7_75t_L        1      low
+``aoi22``       AOI22x1_ASAP7_75t_L       1      low
+``oai22``       OAI22x1_ASAP7_75t_L       1      high
+=============== ========================= ====== ======================================
+
+Each input is tied to the value that does not control its gate, so that a
+fix that lifts one input off its tie finds an inverter or a buffer of the
+new signal, and one that lifts an AOI22 or OAI22 pair finds a NAND2 or a
+NOR2. Gate outputs are left open. The tie-high cell drives 10 inputs and
+the tie-low cell 17 inputs and the flops' D pins.
+
+The islands are made after global placement, in the stitch stage, on
+free sites of whole rows with the rows' orientation, clear of taps,
+macros, their keep-outs and hard blockages, and with a fixed placement
+status, so detailed placement moves the other cells around them. The
+spare gates, the tie cells and the tie nets are dont_touch, which every
+repair, hold fix and ECO step of the flow honours.
+
+A spare flop is an ordinary scan flop with only D tied. It is clocked,
+ungated, from the group clock net of the stagger group that holds most of
+the 40 registers nearest its island, takes ``test_se`` as its scan enable
+and is stitched into its group's chains like any other flop, so the chains
+stay within one flop of each other and a fix that uses the flop rewires
+only D and QN. The tree builder stops on a dont_touch sink, so the spare
+flops are held by their fixed placement alone. They are sinks of the tree,
+the balancing and the skew figures like any register. Repair has no
+reason to resize them, because their only load is the next scan input,
+whose checks are cut in the functional and capture modes, and shift mode
+is repaired for hold with buffers alone. The 48 spare flops fall on groups
+0 to 3 as 12, 22, 8 and 6.
+
+The stitch stage writes a manifest of every spare (place, orientation,
+status, dont_touch, group and the tie of every input) into the flow
+folder. Every later stage, through the final database, checks its spares
+against it before it saves, and stops on any difference
+(``scripts/check_spares.tcl``, ``make check-spares CHECK_STAGE=stage``).
+``scripts/nearest_spares.tcl`` lists the spares nearest a cell or a point
+with the pins that a metal fix may use.
 
 9 Power grid and IR drop
 ========================

@@ -23,18 +23,39 @@ check_setup
 
 # Scan inputs that are not stitched yet, and synchronizer inputs that only a
 # set_max_delay bounds, are listed by the timer but are not unconstrained.
+# So is the first scan input of each chain, behind its scan_in port, which
+# the functional and capture constraints cut. Pins are found through the
+# timer, since database names escape the brackets of bus bits.
+proc from_scan_port {net depth} {
+  foreach bterm [$net getBTerms] {
+    if {[string match scan_in* [$bterm getName]]} {
+      return 1
+    }
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] && $depth < 4 && [regexp {^(BUF|HB)} [[$inst getMaster] getName]] &&
+        [[$inst findITerm A] getNet] ne "NULL" && [from_scan_port [[$inst findITerm A] getNet] [expr {$depth + 1}]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 foreach finding [sta::check_timing_cmd 0 0 0 0 1 0 0] {
   foreach name [lrange $finding 1 end] {
-    set inst [$block findInst [file dirname $name]]
-    if {$inst eq "NULL"} {
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} {
       continue
     }
-    set net [[$inst findITerm [file tail $name]] getNet]
+    set net [[sta::sta_to_db_pin $pin] getNet]
     if {$net eq "NULL" || [llength [$net getBTerms]] + [llength [lsearch -all -inline \
         [lmap iterm [$net getITerms] {$iterm isOutputSignal}] 1]] == 0} {
       continue
     }
-    set pin [get_pins $name]
+    if {[get_property $pin lib_pin_name] eq "SI" && [from_scan_port $net 0]} {
+      continue
+    }
     if {[llength [find_timing_paths -to $pin]]} {
       continue
     }

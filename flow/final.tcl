@@ -7,8 +7,7 @@ open_stage 5_4_fill
 
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE) {slow fast}
-global_connect
-write_db $flow_dir/6_final.odb
+save_stage 6_final
 
 # ---------------------------------------------------------------- views
 write_def $flow_dir/6_final.def

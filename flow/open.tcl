@@ -39,9 +39,20 @@ proc open_stage {name} {
   read_db $::flow_dir/$name.odb
 }
 
+# The check runs in a procedure of its own, which keeps its variables.
+set spare_check_script [file normalize [file join [file dirname [info script]] .. scripts check_spares.tcl]]
+proc check_spares {spare_stage} {
+  source $::spare_check_script
+}
+
 # Cells added by repair take their supplies from the stored connection rules.
+# A block with spare islands is held to their manifest before it is saved,
+# so a stage that changed a spare stops without a database.
 proc save_stage {name} {
   global_connect
+  if {[odb::dbIntProperty_find [ord::get_db_block] spare_islands] ne "NULL"} {
+    check_spares $name
+  }
   write_db $::flow_dir/$name.odb
 }
 

@@ -62,6 +62,8 @@ check cells       env STAGE=6_final $openroad_check scripts/check_cells.tcl
 check clock_skew  env STAGE=6_final SPEF=$flow/6_final.spef REPORT=$out/clock_skew.rpt $openroad_check scripts/clock_skew.tcl
 check floorplan   env STAGE=6_final $openroad_check scripts/check_floorplan.tcl
 check scan_rules  env SCAN_DB=$flow/6_final.odb SCAN_CHAINS=$flow/scan_chains.txt $openroad_check scripts/check_scan.tcl
+check spares      env STAGE=6_final $openroad_check scripts/check_spares.tcl
+check spare_faults env FLOW_DIR=$flow STAGE=6_final tests/faults/spares.sh
 
 # IR feed points
 # make signoff has already brought the power stage up to date, so this only

@@ -191,6 +191,18 @@ KLayout and Python 3.
 simulation with a probe beside the testbench and lists each flop that
 captures an unknown value, with its cause (an unknown clock or data).
 
+Spare cells (doc/spec.rst, section 8.5) are checked against the manifest
+of the stitch stage by every later stage before it saves, and by `make
+check-spares CHECK_STAGE=stage`; tests/faults/spares.sh shows the check
+failing on a resized and on a moved spare. For a metal-only fix,
+
+    NEAR='u_rank.record_valid$_SDFF_PP0_' STAGE=6_final FLOW_DIR=build/flow \
+      openroad -no_init -no_splash -exit scripts/nearest_spares.tcl
+
+lists the spares nearest a cell (or `NEAR='x y'` in um), with the pins
+that are tied or open and so free to rewire (`MASTER='NAND2*'` narrows the
+list).
+
 `make ir-estimate` and `make reads` (with `READ_STAGE`, default 5_1_grt)
 give the static IR drop estimate and the slack, slew and capacitance of
 every mode and corner before detailed routing.
