@@ -192,9 +192,9 @@ $(FLOW)/views/ime_array.lef $(FLOW)/views/ime_array_physical.v: $(FLOW)/views/im
 mode_sdc = $(addprefix $(PROJECT_ROOT)/,$(shell python3 -c 'import sys, tomllib; \
              config = tomllib.load(open(sys.argv[1], "rb")); \
              print(*[sdc for mode in config["mode"] if mode["name"] == sys.argv[2] for sdc in mode["sdc"]])' \
-             $(PROJECT_ROOT)/signoff/ime_array.toml $(1)))
+             $(PROJECT_ROOT)/signoff/ime_array.common.toml $(1)))
 
-$(FLOW)/views/ime_array_%.sdc: $(FLOW)/6_final.odb $(PROJECT_ROOT)/flow/views.tcl $(PROJECT_ROOT)/signoff/ime_array.toml \
+$(FLOW)/views/ime_array_%.sdc: $(FLOW)/6_final.odb $(PROJECT_ROOT)/flow/views.tcl $(PROJECT_ROOT)/signoff/ime_array.common.toml \
                                $(SCAN_CONSTRAINTS) $(PROJECT_ROOT)/constraints/test_enable.sdc
 	@mkdir -p $(LOGS)
 	@echo "openroad flow/views.tcl in $*"
