@@ -308,6 +308,19 @@ reads: $(FLOW)/$(READ_STAGE).odb
 	  grep -A3 "^$(READ_STAGE) " $(LOGS)/read_$(READ_STAGE)_$$case.log; \
 	done
 
+# Global route usage per gcell, the worst layer of each drawn as a heat map
+# for the run record (make congestion-map READ_STAGE=5_1_grt PICTURE=runs/NAME).
+CONGESTION_DUMP = $(FLOW)/reports/congestion_$(READ_STAGE).txt
+
+.PHONY: congestion-map
+congestion-map: $(FLOW)/$(READ_STAGE).odb
+	@mkdir -p $(LOGS) $(FLOW)/reports $(dir $(PICTURE))
+	@echo "openroad scripts/congestion_dump.tcl on $(READ_STAGE)"
+	@rm -f $(CONGESTION_DUMP)
+	@$(RUN_ENV) STAGE=$(READ_STAGE) DUMP=$(CONGESTION_DUMP) $(RUN_TCL) scripts/congestion_dump.tcl \
+	  > $(LOGS)/congestion_$(READ_STAGE).log 2>&1 || { tail -5 $(LOGS)/congestion_$(READ_STAGE).log; exit 1; }
+	$(PYTHON_EXE) scripts/congestion_map.py $(CONGESTION_DUMP) $(PICTURE)_congestion.png
+
 # ---------------------------------------------------------------- checks
 # The floorplan and scan rules, on the newest placed database.
 CHECK_STAGE ?= 3_place

@@ -205,7 +205,11 @@ list).
 
 `make ir-estimate` and `make reads` (with `READ_STAGE`, default 5_1_grt)
 give the static IR drop estimate and the slack, slew and capacitance of
-every mode and corner before detailed routing.
+every mode and corner before detailed routing. `make congestion-map
+PICTURE=runs/NAME` draws the global route's usage of each gcell in
+NAME_congestion.png, routed demand over the tracks that the power grid,
+the macros and the layer adjustment leave, with every layer's mean and
+peak and its count of gcells over 90% and over 100%.
 
 The test command, which CI runs:
 
