@@ -99,18 +99,33 @@ foreach name $group_nets {
 
 # ---------------------------------------------------------------- groups
 # Every register is grouped by the cell that drives its clock pin: a clock
-# gate, or a leaf buffer of a group tree. A group earlier than the target
-# by more than the window gets a chain of small delay cells, in front of
-# its driver when the driver serves that group alone, and otherwise after
-# it, for the group's registers only, at their centre. The target is the
-# chosen percentile of all arrivals in the first round and stays fixed, so
-# that padding cannot raise it; only early groups move, since moving late
-# drivers up a level loaded the upper nets and made the latest registers
-# later still.
+# gate, a leaf buffer of a group tree, an SRAM's clock buffer or a delay
+# cell of this step. A group earlier than the target by more than the
+# window gets a chain of delay cells, in front of its driver when the
+# driver serves that group alone, and otherwise after it, for the group's
+# registers only, at their centre. The target is the chosen percentile of
+# all arrivals in the first round and stays fixed, so that padding cannot
+# raise it; only early groups move, since moving late drivers up a level
+# loaded the upper nets and made the latest registers later still.
 set window      15.0
-set step_delay  18.0
 set percentile  [expr {[info exists ::env(BALANCE_PCT)] ? $::env(BALANCE_PCT) : 90}]
-set rounds      [expr {[info exists ::env(BALANCE_ROUNDS)] ? $::env(BALANCE_ROUNDS) : 6}]
+set rounds      [expr {[info exists ::env(BALANCE_ROUNDS)] ? $::env(BALANCE_ROUNDS) : 8}]
+
+# Chains are sized on the delays that the timer measures in place, not on a
+# table: a BUFx2 counted as 18 ps in full_08, and the single cell put before
+# a clock gate of five registers cost 32.7 ps on the routed block, which
+# made them the latest flops of the block. A chain is BUFx2 cells and a
+# last cell from a ladder of masters, with a drive of four or more where it
+# serves more than four pins. The first round puts one cell on each early
+# group, the masters of the ladder in turn, so that every master is timed
+# where it is used. Each later round takes the median delay of every
+# master and resizes each chain that left its group outside the window:
+# the chain's own delay plus what the group still lacks (or has too much)
+# is met by the count of BUFx2 cells and the last master that come
+# nearest.
+set light_cells {BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL}
+set heavy_cells {BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx6f_ASAP7_75t_SL}
+set chain_cell  BUFx2_ASAP7_75t_L
 
 proc clock_driver {pin} {
   set net [get_nets -quiet -of_objects $pin]
@@ -135,15 +150,76 @@ proc clock_input {inst} {
   return ""
 }
 
-# A chain of count delay cells from the net upstream to the pins given,
-# placed at (x, y); the last cell is a BUFx4 when it drives more than four
-# pins.
-proc delay_chain {upstream pins count x y} {
-  global inserted
+proc input_loads {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+proc reconnect {iterm net} {
+  set inst [$iterm getInst]
+  set kept [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  $iterm disconnect
+  $iterm connect $net
+  $inst setDoNotTouch $kept
+}
+
+proc is_delay_cell {inst} {
+  return [string match clock_balance_* [$inst getName]]
+}
+
+proc ladder_of {inst} {
+  return [expr {[input_loads [[$inst findITerm Y] getNet]] > 4 ? "heavy" : "light"}]
+}
+
+# The delay cells ahead of a group's registers, first to last: a chain
+# ends at their driver itself or at the cell that drives its clock input.
+proc delay_cells {inst} {
+  set last ""
+  if {[is_delay_cell $inst]} {
+    set last $inst
+  } else {
+    set input [clock_input $inst]
+    if {$input ne "" && [$input getNet] ne "NULL"} {
+      foreach iterm [[$input getNet] getITerms] {
+        if {[$iterm isOutputSignal] && [is_delay_cell [$iterm getInst]]} {
+          set last [$iterm getInst]
+        }
+      }
+    }
+  }
+  set chain {}
+  while {$last ne ""} {
+    set chain [linsert $chain 0 $last]
+    set previous ""
+    foreach iterm [[[$last findITerm A] getNet] getITerms] {
+      if {[$iterm isOutputSignal] && [is_delay_cell [$iterm getInst]]} {
+        set previous [$iterm getInst]
+      }
+    }
+    set last $previous
+  }
+  return $chain
+}
+
+proc cell_delay {inst} {
+  set name [$inst getName]
+  return [expr {[get_property [get_pins $name/Y] arrival_max_rise] - [get_property [get_pins $name/A] arrival_max_rise]}]
+}
+
+# count delay cells from the net upstream to the pins given, placed at
+# (x, y); the last one of the master given
+proc delay_chain {upstream pins count last x y} {
+  global inserted chain_cell
   set block [ord::get_db_block]
   set link $upstream
   for {set i 1} {$i <= $count} {incr i} {
-    set cell [expr {$i == $count && [llength $pins] > 4 ? "BUFx4_ASAP7_75t_L" : "BUFx2_ASAP7_75t_L"}]
+    set cell [expr {$i == $count ? $last : $chain_cell}]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] clock_balance_$inserted]
     set net [odb::dbNet_create $block clock_balance_net_$inserted]
     $net setSigType CLOCK
@@ -155,13 +231,70 @@ proc delay_chain {upstream pins count x y} {
     incr inserted
   }
   foreach iterm $pins {
-    set inst [$iterm getInst]
-    set kept [$inst isDoNotTouch]
-    $inst setDoNotTouch 0
-    $iterm disconnect
-    $iterm connect $link
-    $inst setDoNotTouch $kept
+    reconnect $iterm $link
   }
+}
+
+# The cell leaves its chain, and its loads move to its input net.
+proc remove_cell {inst} {
+  set input  [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      reconnect $iterm $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
+proc median {values} {
+  set values [lsort -real $values]
+  return [lindex $values [expr {[llength $values] / 2}]]
+}
+
+# The count of cells and the last master for a chain whose delay is to
+# change by the amount given, as {count master}, count 0 for no chain. A
+# master's delay varies with its place (a last BUFx2 from 19 to 46 ps), so
+# an existing chain is changed by the difference of the median delays from
+# what it has now: cells at the median step of a chain cell, and the median
+# of the new last master less that of the old.
+proc nearest_chain {change ladder chain} {
+  global delays chain_cell
+  upvar #0 ${ladder}_cells cells
+  set length [llength $chain]
+  set current [expr {$length ? [[[lindex $chain end] getMaster] getName] : ""}]
+  set best [list $length $current]
+  set best_error [expr {abs($change)}]
+  if {![dict exists $delays light $chain_cell]} {
+    return $best
+  }
+  set step [dict get $delays light $chain_cell]
+  if {$length} {
+    set total 0.0
+    foreach cell $chain {
+      set total [expr {$total + [cell_delay $cell]}]
+    }
+    if {abs($change + $total) < $best_error} {
+      set best [list 0 ""]
+      set best_error [expr {abs($change + $total)}]
+    }
+    set base [expr {[dict exists $delays $ladder $current] ? [dict get $delays $ladder $current] :
+                                                             [cell_delay [lindex $chain end]]}]
+  }
+  foreach master $cells {
+    if {![dict exists $delays $ladder $master]} {
+      continue
+    }
+    set swap [expr {[dict get $delays $ladder $master] - ($length ? $base : 0.0)}]
+    set count [expr {max(1, $length + int(round(($change - $swap) / $step)) + ($length ? 0 : 1))}]
+    set error [expr {abs(($count - max(1, $length)) * $step + $swap - $change)}]
+    if {$error < $best_error} {
+      set best [list $count $master]
+      set best_error $error
+    }
+  }
+  return $best
 }
 
 set inserted 0
@@ -190,51 +323,129 @@ for {set round 1} {$round <= $rounds} {incr round} {
   if {$target eq ""} {
     set target [lindex $all [expr {min([llength $all] - 1, [llength $all] * $percentile / 100)}]]
   }
-  utl::info FLW 51 [format "round %d: %d registers, %.1f to %.1f ps, target %.1f ps" \
-    $round [llength $all] [lindex $all 0] [lindex $all end] $target]
 
-  set changes 0
+  # median delay of every master in place, the BUFx2 from inside chains
+  # once there are any
+  set measured [dict create]
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![is_delay_cell $inst]} {
+      continue
+    }
+    set master [[$inst getMaster] getName]
+    set output [[$inst findITerm Y] getNet]
+    set inner 0
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal] && [is_delay_cell [$iterm getInst]]} {
+        set inner 1
+      }
+    }
+    dict lappend measured [list [expr {$inner ? "inner" : [ladder_of $inst]}] $master] [cell_delay $inst]
+    incr count
+  }
+  set delays [dict create]
+  dict for {key values} $measured {
+    lassign $key ladder master
+    if {$ladder ne "inner"} {
+      dict set delays $ladder $master [median $values]
+    }
+  }
+  if {[dict exists $measured [list inner $chain_cell]]} {
+    dict set delays light $chain_cell [median [dict get $measured [list inner $chain_cell]]]
+  }
+  utl::info FLW 51 [format "round %d: %d registers, %.1f to %.1f ps, target %.1f ps, %d delay cells" \
+    $round [llength $all] [lindex $all 0] [lindex $all end] $target $count]
+
+  set added   0
+  set resized 0
+  set removed 0
+  set probe   0
   dict for {name members} $groups {
     set sum 0.0
     foreach member $members {
       set sum [expr {$sum + [lindex $member 1]}]
     }
     set mean [expr {$sum / [llength $members]}]
-    if {$mean >= $target - $window} {
+    set inst  [sta::sta_to_db_inst [get_cells $name]]
+    set chain [delay_cells $inst]
+    if {$mean >= $target - $window && ($mean <= $target || ![llength $chain])} {
       continue
     }
-    # Part of the gap each round: the last cell of a chain also drives the
-    # group's load, and a chain cannot be taken back once it overshoots.
-    set count [expr {max(1, int(floor(0.6 * ($target - $mean) / $step_delay)))}]
-    set inst [sta::sta_to_db_inst [get_cells $name]]
-    set pins [lmap member $members {lindex $member 0}]
+
+    set pins   [lmap member $members {lindex $member 0}]
     set output [[lindex $pins 0] getNet]
-    set sinks 0
-    foreach iterm [$output getITerms] {
-      if {[$iterm isInputSignal]} {
-        incr sinks
-      }
-    }
-    set input [clock_input $inst]
-    if {$input ne "" && $sinks == [llength $pins]} {
-      # The driver serves this group alone: the chain goes in front of it.
-      lassign [$inst getLocation] x y
-      delay_chain [$input getNet] [list $input] $count $x $y
+    set input  [clock_input $inst]
+    set before [expr {$input ne "" && [input_loads $output] == [llength $pins]}]
+    set ladder [expr {[llength $chain] ? [ladder_of [lindex $chain end]] :
+                      ($before || [llength $pins] <= 4 ? "light" : "heavy")}]
+    if {$round == 1} {
+      set cells [dict get [list light $light_cells heavy $heavy_cells] $ladder]
+      set choice [list 1 [lindex $cells [expr {$probe % [llength $cells]}]]]
+      incr probe
     } else {
-      set sum_x 0.0
-      set sum_y 0.0
-      foreach iterm $pins {
-        lassign [[$iterm getInst] getLocation] x y
-        set sum_x [expr {$sum_x + $x}]
-        set sum_y [expr {$sum_y + $y}]
-      }
-      delay_chain $output $pins $count [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]
+      set choice [nearest_chain [expr {$target - $window / 2.0 - $mean}] $ladder $chain]
     }
-    incr changes
+    lassign $choice count master
+
+    if {![llength $chain]} {
+      if {$count == 0} {
+        continue
+      }
+      if {$before} {
+        delay_chain [$input getNet] [list $input] $count $master {*}[$inst getLocation]
+      } else {
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach iterm $pins {
+          lassign [[$iterm getInst] getLocation] x y
+          set sum_x [expr {$sum_x + $x}]
+          set sum_y [expr {$sum_y + $y}]
+        }
+        delay_chain $output $pins $count $master [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]
+      }
+      incr added
+      continue
+    }
+
+    # The chain keeps its last cell, which drives the group, and grows or
+    # shrinks at its head.
+    set last [lindex $chain end]
+    if {$count == [llength $chain] && [[$last getMaster] getName] eq $master} {
+      continue
+    }
+    if {$count == 0} {
+      foreach cell $chain {
+        remove_cell $cell
+      }
+      incr removed
+      continue
+    }
+    if {[[$last getMaster] getName] ne $master} {
+      $last swapMaster [[ord::get_db] findMaster $master]
+      incr resized
+    }
+    set length [llength $chain]
+    if {$count > $length} {
+      set first [lindex $chain 0]
+      delay_chain [[$first findITerm A] getNet] [list [$first findITerm A]] [expr {$count - $length}] $chain_cell {*}[$first getLocation]
+      incr added
+    } elseif {$count < $length} {
+      foreach cell [lrange $chain 0 [expr {$length - $count - 1}]] {
+        remove_cell $cell
+      }
+      incr removed
+    }
   }
-  if {!$changes} {
+  utl::info FLW 53 "round $round: $added chains added or lengthened, $resized last cells resized, $removed chains shortened or removed"
+  if {!($added + $resized + $removed)} {
     break
   }
 }
-utl::info FLW 52 "clock balance: $inserted delay cells"
+set count 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[is_delay_cell $inst]} {
+    incr count
+  }
+}
+utl::info FLW 52 "clock balance: $count delay cells"
 estimate_parasitics -placement

@@ -293,8 +293,7 @@ foreach mux $muxes {
 # An SRAM's clock pin loads 25 fF. The tree builder put four of them and a
 # leaf buffer on one BUFx12, whose registers then came 220 ps after the
 # rest. The SRAMs leave their nets for the tree build, and each comes back
-# after it on a buffer of its own, fed from the tree level above the leaves
-# nearest to it.
+# after it on a buffer of its own (see SRAM clocks below).
 set srams {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -315,55 +314,362 @@ clock_tree_synthesis \
 
 set_dont_touch $muxes
 
-proc sram_tap {group pin_x pin_y} {
-  set block [ord::get_db_block]
-  set best ""
-  set best_distance ""
-  foreach net [$block getNets] {
-    set name [$net getName]
-    if {![string match clknet_* $name] ||
-        [string range $name end-[expr {[string length $group] - 1}] end] ne $group} {
+# ---------------------------------------------------------------- tree nets
+# The tree builder's dummy loads are cells with an unconnected output.
+proc is_dummy {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Buffers on the net whose outputs drive loads of their own, dummy loads
+# apart.
+proc tree_buffers {net} {
+  set buffers {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
       continue
     }
-    set feeds_leaf 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && [string match clkbuf_leaf_* [[$iterm getInst] getName]]} {
-        set feeds_leaf 1
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL"} {
+      continue
+    }
+    foreach load [$output getITerms] {
+      if {[$load isInputSignal] && ![is_dummy [$load getInst]]} {
+        lappend buffers $inst
         break
       }
     }
-    if {!$feeds_leaf} {
-      continue
+  }
+  return $buffers
+}
+
+# The nets of one group's tree, from the mux output down to the leaves.
+proc tree_nets {root} {
+  set tree {}
+  set queue [list [[ord::get_db_block] findNet $root]]
+  while {[llength $queue]} {
+    set net   [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    lappend tree $net
+    foreach buffer [tree_buffers $net] {
+      lappend queue [[$buffer findITerm Y] getNet]
     }
-    foreach iterm [$net getITerms] {
-      lassign [[$iterm getInst] getLocation] x y
-      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-      if {$best_distance eq "" || $distance < $best_distance} {
-        set best $net
-        set best_distance $distance
+  }
+  return $tree
+}
+
+# Nets one level above the leaves: they drive a buffer whose own net
+# drives no further buffer.
+proc leaf_parents {root} {
+  set parents {}
+  foreach net [tree_nets $root] {
+    foreach buffer [tree_buffers $net] {
+      if {![llength [tree_buffers [[$buffer findITerm Y] getNet]]]} {
+        lappend parents $net
+        break
       }
     }
   }
-  return $best
+  return $parents
 }
 
+# Estimated load of a net (pins and wire), fF.
+proc net_load {net} {
+  set sta_net [get_nets -quiet [$net getName]]
+  if {[llength $sta_net] != 1} {
+    utl::error FLW 6 "no timing net for [$net getName]"
+  }
+  return [expr {[$sta_net capacitance [sta::cmd_scene] max] * 1e15}]
+}
+
+proc inst_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# No branch of a tree carries more than this load on one buffer. The level
+# above the leaves of group 3 in full_08 drove 17 leaf buffers and 64 fF
+# from one BUFx12 on the routed block, and its farthest leaf's input
+# switched 51 ps after the driver's output, with 162 ps of slew. The reach
+# is the tree builder's distance between buffers.
+set branch_limit 50.0
+set reach [expr {50 * $dbu}]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# ---------------------------------------------------------------- SRAM clocks
+# Each SRAM gets a BUFx12 at its clock pin. The SRAMs of one group whose
+# pins face one channel share a branch of their own: a copy of a driver one
+# level above the leaves, on that driver's input, at the mouth of the
+# channel below the macro row, so that the long wire up the channel loads
+# no branch of registers. Hung on that level, nearest pin first, all six
+# SRAMs of group 1 in full_08 shared one BUFx12 with 12 leaves, 171 um from
+# the farthest, and their clocks came up to 11 ps after the latest flop on
+# the routed block. Hung there by load and distance in a trial, two still
+# came 17 ps after it at global routing, where their net's wire was drawn
+# out over the macro. The new wire also makes every register below the
+# copied driver's input later, so the copy is taken, among the drivers
+# within twice the reach of the mouth whose input net stays within the
+# branch limit, from the one whose registers are earliest at their latest.
+# The nearest one alone put two branches above the group's latest leaves
+# in a trial, 9 ps later on the estimate.
 set sram_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
+set wire_load   [expr {[est::wire_clk_capacitance [sta::cmd_scene]] * 1e15 / 1e6}]
+set mouth_y     [expr {$band_top - 2 * [$sram_master getHeight]}]
+set added [dict create]
+
+proc input_load {master} {
+  return [get_property [get_lib_pins */[$master getName]/A] capacitance]
+}
+
+# Latest clock arrival at the registers below a net, ps.
+proc latest_below {net} {
+  set latest 0.0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master] || [string match ICG* $master]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          set latest [expr {max($latest, [latest_below [$output getNet]])}]
+        }
+      }
+    } else {
+      set arrival [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+      if {$arrival ne ""} {
+        set latest [expr {max($latest, $arrival)}]
+      }
+    }
+  }
+  return $latest
+}
+
+# The driver to copy for a branch at the point, as {driver distance load},
+# distance in um.
+proc branch_feed {parents point} {
+  global added branch_limit wire_load dbu reach
+  lassign $point px py
+  set best {}
+  set near {}
+  foreach net $parents {
+    set driver [net_driver $net]
+    set input [[$driver findITerm A] getNet]
+    lassign [inst_centre $driver] x y
+    set distance [expr {double(abs($x - $px) + abs($y - $py)) / $dbu}]
+    set wire $distance
+    foreach iterm [$input getITerms] {
+      lassign [inst_centre [$iterm getInst]] x y
+      set wire [expr {min($wire, double(abs($x - $px) + abs($y - $py)) / $dbu)}]
+    }
+    set load [expr {[net_load $input] + $wire_load * $wire + [input_load [$driver getMaster]]}]
+    if {[dict exists $added [$input getName]]} {
+      set load [expr {$load + [dict get $added [$input getName]]}]
+    }
+    if {$load > $branch_limit} {
+      continue
+    }
+    if {![llength $best] || $distance < [lindex $best 1]} {
+      set best [list $driver $distance $load]
+    }
+    if {$distance <= 2.0 * $reach / $dbu} {
+      set latest [latest_below $input]
+      if {![llength $near] || $latest < [lindex $near 3]} {
+        set near [list $driver $distance $load $latest]
+      }
+    }
+  }
+  return [expr {[llength $near] ? [lrange $near 0 2] : $best}]
+}
+
+# SRAM pins by group, west to east, and those with no macro between them
+set macro_centres {}
+foreach sram $srams {
+  set box [[lindex $sram 0] getBBox]
+  lappend macro_centres [expr {([$box xMin] + [$box xMax]) / 2}]
+}
+set pins [dict create]
 foreach sram $srams {
   lassign $sram inst group
-  set iterm [$inst findITerm clk]
-  set box [$iterm getBBox]
-  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set source [expr {[lsearch -exact $group_nets $group] >= 0 ? [sram_tap $group $pin_x $pin_y] : [$block findNet $group]}]
-  set buffer [odb::dbInst_create $block $sram_master [$inst getName]_clock_buffer]
-  set net [odb::dbNet_create $block [$inst getName]_clock]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $source
-  [$buffer findITerm Y] connect $net
-  $iterm connect $net
-  $buffer setLocation $pin_x $pin_y
-  $buffer setPlacementStatus PLACED
-  utl::info FLW 4 "[$inst getName]: clock buffer on [$source getName]"
+  set box [[$inst findITerm clk] getBBox]
+  dict lappend pins $group [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+dict for {group members} $pins {
+  set parents [expr {[lsearch -exact $group_nets $group] < 0 ? {} : [leaf_parents $group]}]
+  set clusters {}
+  set cluster {}
+  foreach member [lsort -integer -index 1 $members] {
+    set between 0
+    foreach centre $macro_centres {
+      if {[llength $cluster] && $centre > [lindex $cluster end 1] && $centre < [lindex $member 1]} {
+        set between 1
+      }
+    }
+    if {$between} {
+      lappend clusters $cluster
+      set cluster {}
+    }
+    lappend cluster $member
+  }
+  lappend clusters $cluster
+
+  foreach cluster $clusters {
+    set first [lindex $cluster 0 0]
+    if {[lsearch -exact $group_nets $group] < 0} {
+      set source [$block findNet $group]
+      set where "on $group"
+    } else {
+      set mouth [list [expr {round([tcl::mathop::+ {*}[lmap member $cluster {lindex $member 1}]] / double([llength $cluster]))}] $mouth_y]
+      set feed [branch_feed $parents $mouth]
+      if {![llength $feed]} {
+        utl::error FLW 7 "[$first getName]: no net of $group has room for an SRAM clock branch within $branch_limit fF"
+      }
+      lassign $feed driver distance load
+      set input [[$driver findITerm A] getNet]
+      dict set added [$input getName] [expr {$load - [net_load $input]}]
+      set master [$driver getMaster]
+      set branch [odb::dbInst_create $block $master [$first getName]_clock_branch]
+      set source [odb::dbNet_create $block [$first getName]_clock_branch_net]
+      $source setSigType CLOCK
+      [$branch findITerm A] connect $input
+      [$branch findITerm Y] connect $source
+      $branch setLocation [expr {[lindex $mouth 0] - [$master getWidth] / 2}] [lindex $mouth 1]
+      $branch setPlacementStatus PLACED
+      set where [format "on a copy of %s at the channel, %.1f um from it, %.1f fF on %s" \
+        [$driver getName] $distance $load [$input getName]]
+    }
+    foreach member $cluster {
+      lassign $member inst pin_x pin_y
+      set buffer [odb::dbInst_create $block $sram_master [$inst getName]_clock_buffer]
+      set net [odb::dbNet_create $block [$inst getName]_clock]
+      $net setSigType CLOCK
+      [$buffer findITerm A] connect $source
+      [$buffer findITerm Y] connect $net
+      [$inst findITerm clk] connect $net
+      $buffer setLocation $pin_x $pin_y
+      $buffer setPlacementStatus PLACED
+    }
+    utl::info FLW 4 "[join [lmap member $cluster {[lindex $member 0] getName}] {, }]: clock buffers $where"
+  }
+}
+
+# ---------------------------------------------------------------- branches
+# A branch over the load limit, or one level above the leaves with a leaf
+# out of reach of its driver, is split by place into clusters of at most
+# twice the reach across: the driver keeps the first cluster and moves to
+# its centre, and a copy of the driver on the same input serves each other
+# cluster from its centre. Splitting at the reach itself split ten more
+# branches in a trial, whose copies drew out the wires of the level above
+# and made its latest leaves 4 ps later on the estimate. Splitting shortens
+# the wire as well as the load, where a stronger driver (BUFx16f) would
+# leave the wire, the part of the delay that the placement estimate gets
+# least right (the group 3 branch above read 38 ps on the estimate and
+# 51 ps routed). A branch whose leaves lie together but away from its
+# driver keeps one cluster, and its driver moves toward their centre until
+# the farthest is within reach: one of full_08's group 1 drove nine leaves
+# 40 to 90 um to its west, and its farthest leaf came 31 ps after the
+# driver's output on the estimate (34 ps routed). Upper levels keep their
+# places, since the tree builder balanced their branches.
+set moved {}
+
+# The point on the way from a driver to the centre of its loads where the
+# farthest load comes within reach. A driver moved the whole way in a
+# trial drew its input wire out by as much, and read 72 ps of input slew.
+proc toward_reach {sinks from to reach} {
+  lassign $from fx fy
+  lassign $to tx ty
+  for {set step 0} {$step <= 20} {incr step} {
+    set x [expr {$fx + ($tx - $fx) * $step / 20.0}]
+    set y [expr {$fy + ($ty - $fy) * $step / 20.0}]
+    set far 0
+    foreach sink $sinks {
+      set far [expr {max($far, abs([lindex $sink 1] - $x) + abs([lindex $sink 2] - $y))}]
+    }
+    if {$far <= $reach} {
+      break
+    }
+  }
+  return [list $x $y]
+}
+for {set pass 1} {$pass <= 3} {incr pass} {
+  estimate_parasitics -placement
+  set branches {}
+  foreach group $group_nets {
+    set parents [leaf_parents $group]
+    foreach net [tree_nets $group] {
+      set driver [net_driver $net]
+      if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || ![llength [tree_buffers $net]] ||
+          [$net getName] in $moved} {
+        continue
+      }
+      lassign [inst_centre $driver] dx dy
+      set sinks {}
+      set far 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && ![is_dummy [$iterm getInst]]} {
+          lassign [inst_centre [$iterm getInst]] x y
+          lappend sinks [list $iterm $x $y]
+          set far [expr {max($far, abs($x - $dx) + abs($y - $dy))}]
+        }
+      }
+      set load [net_load $net]
+      if {$load > $branch_limit || ($far > $reach && $net in $parents)} {
+        set count [expr {max(int(ceil($load / $branch_limit)), int(ceil(double([part_extent $sinks]) / (2 * $reach))))}]
+        lappend branches [list $net $driver $sinks $count $load $far]
+      }
+    }
+  }
+  if {![llength $branches]} {
+    break
+  }
+  foreach branch $branches {
+    lassign $branch net driver sinks count load far
+    set parts [expr {$count > 1 ? [cluster_sinks $sinks $count] : [list $sinks]}]
+    set input [[$driver findITerm A] getNet]
+    set master [$driver getMaster]
+    set index 0
+    foreach part $parts {
+      set buffer $driver
+      if {$index > 0} {
+        set buffer [odb::dbInst_create $block $master [$driver getName]_split_$index]
+        set output [odb::dbNet_create $block [$net getName]_split_$index]
+        $output setSigType CLOCK
+        [$buffer findITerm A] connect $input
+        [$buffer findITerm Y] connect $output
+        foreach sink $part {
+          [lindex $sink 0] disconnect
+          [lindex $sink 0] connect $output
+        }
+        lappend moved [$output getName]
+      }
+      lassign [centre_of $part] cx cy
+      if {[llength $parts] == 1} {
+        lassign [toward_reach $part [inst_centre $driver] [list $cx $cy] $reach] cx cy
+      }
+      $buffer setLocation [expr {round($cx - [$master getWidth] / 2.0)}] [expr {round($cy - [$master getHeight] / 2.0)}]
+      $buffer setPlacementStatus PLACED
+      incr index
+    }
+    lappend moved [$net getName]
+    utl::info FLW 8 [format "%s: %.1f fF, farthest load %.1f um, %d branches" \
+      [$net getName] $load [expr {double($far) / $dbu}] [llength $parts]]
+  }
 }
 
 # ---------------------------------------------------------------- static test nets

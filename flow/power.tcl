@@ -26,13 +26,61 @@ add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.4  -off
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.256 -pitch 10.8 -offset 1.000
 
+# The rows between two SRAMs form channels about 4 um wide, with the SRAM
+# clock buffers at both ends of the top row. Where the 5.4 um pitch puts a
+# channel's only M5 pair at one end, the buffers at the other end draw
+# through 3.5 um of cell rail, the worst static VSS drop of release 1.1. A
+# channel without a pair near its centre gets one there.
+set core_west  [expr {[$core xMin] / double($dbu)}]
+set core_east  [expr {[$core xMax] / double($dbu)}]
+set channels {}
+foreach row [$block getRows] {
+  set box   [$row getBBox]
+  set west  [expr {[$box xMin] / double($dbu)}]
+  set east  [expr {[$box xMax] / double($dbu)}]
+  set centre [format %.3f [expr {($west + $east) / 2}]]
+  if {$west > $core_west && $east < $core_east && $centre ni $channels} {
+    lappend channels $centre
+  }
+}
+set pair_offset [expr {0.300 + 0.096}]
+foreach centre $channels {
+  set nearest [expr {$core_west + $pair_offset + 5.4 * round(($centre - $core_west - $pair_offset) / 5.4)}]
+  if {abs($centre - $nearest) > 0.5} {
+    add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.4 \
+      -offset [format %.3f [expr {$centre - 0.096 - $core_west}]] -number_of_straps 1
+  }
+}
+utl::report "SRAM channels at x = [join $channels {, }] um"
+
+# Release 1.0's core had an M6 VSS strap along its north edge. At 377 rows
+# the last M6 pair lies 3.5 um below the edge, so the top rows of the
+# channels reached M6 only through M5, and one more pair runs along it.
+set core_height [expr {double([$core yMax] - [$core yMin]) / $dbu}]
+set m6_top      [expr {$core_height - 0.770}]
+set m6_last     [expr {0.513 + 5.4 * floor(($core_height - 0.513 - 0.528) / 5.4)}]
+if {$m6_top - $m6_last > 2.7} {
+  add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 \
+    -offset [format %.3f $m6_top] -number_of_straps 1
+}
+
+# M7 carries almost no signal wire, so three more sets of pairs run between
+# the 10.8 um ones, a pair every 2.7 um. Each set stops short of the last
+# 10.8 um pair: the M8 straps end at their last via, and must keep the
+# extent that the abstract offers as supply pins.
+set m7_pairs [expr {int(([$core dx] / double($dbu) - 1.000 - 1.344) / 10.8) + 1}]
+foreach shift {2.7 5.4 8.1} {
+  add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.256 -pitch 10.8 \
+    -offset [format %.3f [expr {1.000 + $shift}]] -number_of_straps [expr {$m7_pairs - 1}]
+}
+
 # Each 16 um bump pad on a 50 um grid must cover straps of both nets,
 # so M9 carries a VSS and VDD pair every 10 um. The M8 pairs are placed so
 # that a VSS strap runs along the top of the core, over the SRAM row. At 377
 # rows with release 1.0's offset the top VSS strap no longer fitted, and the
 # static VSS drop estimated at global routing rose by 9% against release
-# 1.0's, at the SRAMs and the clock buffers on the north edge.
-set core_height [expr {double([$core yMax] - [$core yMin]) / $dbu}]
+# 1.0's, at the SRAMs and the clock buffers on the north edge. The M8 and M9
+# straps are the abstract's supply pins, so they stay as they are.
 set m8_offset   [format %.3f [expr {fmod($core_height - 0.89, 10.0)}]]
 add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 2.000 -pitch 10.0 -offset $m8_offset
 
@@ -71,10 +119,14 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # ---------------------------------------------------------------- macros
-# SRAM supply pins are M4 bars across the macro, joined by the M5 straps.
+# SRAM supply pins are M4 bars across the macro. Each SRAM draws 4 mW, which
+# the core's M5 pitch took up at three crossings of each bar, so over the
+# macros the M5 pairs run at half that pitch.
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram_256x64 fakeram7_256x32} \
   -orient {R0 MY} -halo {2.0 2.0 2.0 2.0}
+add_pdn_stripe -grid sram -layer M5 -width 0.120 -spacing 0.072 -pitch 2.7 -offset 1.350
 add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
 
 pdngen
 

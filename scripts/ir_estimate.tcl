@@ -168,22 +168,31 @@ foreach net {VDD VSS} {
   }
 
   # The report rounds to three digits, so the figure is the worst cell
-  # terminal of the voltage file.
+  # terminal of the voltage file. An SRAM holds the worst point of the
+  # estimate, while sign-off's worst VSS point was a clock buffer beside
+  # one, so the worst standard cell is printed as well.
   set stream [open $out/$net.voltage.csv]
   gets $stream
   set worst ""
+  set worst_cell ""
   while {[gets $stream line] >= 0} {
     lassign [split $line ,] inst terminal layer x y volts
     set cell_drop [expr {$net eq "VDD" ? $supply - $volts : $volts}]
     if {$worst eq "" || $cell_drop > [lindex $worst 0]} {
       set worst [list $cell_drop $inst $x $y]
     }
+    if {$inst ni $macros && ($worst_cell eq "" || $cell_drop > [lindex $worst_cell 0])} {
+      set worst_cell [list $cell_drop $inst $x $y]
+    }
   }
   close $stream
-  lassign $worst cell_drop inst x y
-  if {$worst eq "" || $drop <= 0 || $cell_drop <= 0} {
+  if {$worst eq "" || $worst_cell eq "" || $drop <= 0 || [lindex $worst 0] <= 0} {
     error "no IR drop figure for $net"
   }
+  lassign $worst cell_drop inst x y
   puts [format "IR ESTIMATE  %s %.2f mV %.3f%% of %.2f V at %s (%.1f, %.1f) um" \
           $net [expr {1e3 * $cell_drop}] [expr {100 * $cell_drop / $supply}] $supply $inst $x $y]
+  lassign $worst_cell cell_drop inst x y
+  puts [format "IR ESTIMATE  %s %.2f mV %.3f%% in standard cells at %s (%.1f, %.1f) um" \
+          $net [expr {1e3 * $cell_drop}] [expr {100 * $cell_drop / $supply}] $inst $x $y]
 }

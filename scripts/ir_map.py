@@ -9,11 +9,13 @@
 # yellow, to red at the largest drop of the map. No plotting library is
 # needed; the PNG is written with zlib.
 #
-#   ir_map.py VOLTAGE_CSV SUPPLY_V NET OUT.png [BIN_UM]
+#   ir_map.py VOLTAGE_CSV SUPPLY_V NET OUT.png [BIN_UM [RED_MV]]
 #
 # NET is VDD or VSS: for VDD the drop is SUPPLY_V minus the voltage, for VSS
-# the voltage itself. The script prints the worst terminal and fails on a
-# file without the columns, with a row it cannot read, or with no row.
+# the voltage itself. RED_MV sets the drop drawn in red, so that maps of two
+# grids share one scale; larger drops are red too. The script prints the
+# worst terminal and fails on a file without the columns, with a row it
+# cannot read, or with no row.
 
 import csv
 import struct
@@ -53,13 +55,16 @@ def write_png(path, width, height, rows):
 
 
 def main():
-    if len(sys.argv) not in (5, 6):
-        print(__doc__ if __doc__ else "usage: ir_map.py VOLTAGE_CSV SUPPLY_V NET OUT.png [BIN_UM]")
+    if len(sys.argv) not in (5, 6, 7):
+        print("usage: ir_map.py VOLTAGE_CSV SUPPLY_V NET OUT.png [BIN_UM [RED_MV]]")
         sys.exit(2)
     path, supply, net, out = sys.argv[1], float(sys.argv[2]), sys.argv[3], sys.argv[4]
-    size = float(sys.argv[5]) if len(sys.argv) == 6 else 2.0
+    size = float(sys.argv[5]) if len(sys.argv) >= 6 else 2.0
+    red = float(sys.argv[6]) / 1000 if len(sys.argv) == 7 else None
     if net not in ("VDD", "VSS"):
         fail(f"net {net} is neither VDD nor VSS")
+    if red is not None and red <= 0:
+        fail(f"red drop {sys.argv[6]} mV is not positive")
     points = []
     with open(path, newline="") as handle:
         reader = csv.DictReader(handle)
@@ -84,7 +89,7 @@ def main():
         if grid[i][j] is None or drop > grid[i][j]:
             grid[i][j] = drop
     worst = max(points, key=lambda p: p[2])
-    top = worst[2] if worst[2] > 0 else 1.0
+    top = red if red is not None else worst[2] if worst[2] > 0 else 1.0
     scale = 3
     rows = []
     for i in reversed(range(height)):
@@ -97,7 +102,7 @@ def main():
     write_png(out, width * scale, height * scale, rows)
     print(f"{net} worst drop {worst[2] * 1000:.2f} mV ({100 * worst[2] / supply:.3f}%) "
           f"at {worst[3]} ({worst[0]:.1f}, {worst[1]:.1f}) um; {len(points)} terminals, "
-          f"{size:g} um squares, {out}")
+          f"{size:g} um squares, red at {top * 1000:.2f} mV, {out}")
 
 
 if __name__ == "__main__":
