@@ -338,16 +338,17 @@ The block has one supply pair, ``VDD`` and ``VSS``, at 0.63 V at SS. The
 table gives its grid. Widths, spacings and pitches are in um, and the
 spacing is the gap between the ``VDD`` and ``VSS`` straps of a pair.
 
-======= ============ ======== ========= ======== ==========================================
+======= ============ ======== ========= ======== ==========================================================
 Layer   Direction    Width    Spacing   Pitch    Use
-======= ============ ======== ========= ======== ==========================================
+======= ============ ======== ========= ======== ==========================================================
 M1, M2  horizontal   0.018    n/a       0.54     cell rails on every row
-M5      vertical     0.120    0.072     5.4      straps, and the join to the SRAM M4 bars
-M6      horizontal   0.288    0.096     5.4      straps
-M7      vertical     0.544    0.256     10.8     straps
+M5      vertical     0.120    0.072     5.4      straps, and one more pair at the centre of an SRAM channel
+M5      vertical     0.120    0.072     2.7      over the SRAMs, joined to their M4 bars and to M6
+M6      horizontal   0.288    0.096     5.4      straps, and one more pair along the core's north edge
+M7      vertical     0.544    0.256     2.7      straps, four sets at 10.8 um pitch
 M8      horizontal   1.600    2.000     10.0     top straps, supply pins of the abstract
 M9      vertical     1.600    2.000     10.0     top straps and supply pins, under the bumps
-======= ============ ======== ========= ======== ==========================================
+======= ============ ======== ========= ======== ==========================================================
 
 The M9 ``VSS`` straps start at x = 1.62 um and the ``VDD`` straps at
 x = 5.22 um, and both repeat every 10 um across the block, 41 of each.
@@ -355,6 +356,15 @@ The M8 ``VSS`` straps start at y = 1.18 um and the ``VDD`` straps at
 y = 4.78 um, every 10 um, so that a ``VSS`` strap runs along the top of the
 core over the SRAM row (11 ``VSS`` and 10 ``VDD`` straps). Signals use M2 to M7, and no signal wire of the block is on M8
 or M9.
+
+The M8 and M9 straps, the supply pins and the bumps of section 6.2 are
+unchanged from release 1.1. Release 1.2 changes the grid on M5 to M7 only,
+inside the block. Each channel between SRAMs has an M5 pair within 0.5 um
+of its centre, one more M6 pair runs along the core's north edge, M5 runs
+at 2.7 um over the SRAMs, and M7 pairs run every 2.7 um in place of
+10.8 um. No M7 pair lies east of the last one of release 1.1, so the M8
+straps keep their extent. The drop figures of section 6.3 are those of
+release 1.1's grid.
 
 6.2 Bumps
 ---------

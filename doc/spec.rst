@@ -347,6 +347,46 @@ leaves the routed block within the 80 ps limit. Skew is measured on the
 extracted routed database before the ECO stage and again at sign-off.
 Clock nets route on M4 to M7.
 
+Three steps after the tree builder keep the trees within that budget at
+the tree stage. Each SRAM clock pin loads 25 fF and has a ``BUFx12`` of its
+own. The SRAMs of one group whose pins face one channel share a branch,
+driven by a copy of a tree driver one level above the leaves. The copy
+hangs on that driver's input and stands at the mouth of the channel below
+the macro row, so that the long wire up the channel loads no branch of
+registers. The new wire delays every register below the input it hangs on,
+so among the drivers within 100 um of the mouth whose input net stays
+within 50 fF, the one whose latest register is earliest is copied. Where
+none is that near, the nearest driver within 50 fF is copied.
+
+No buffer of a tree drives a branch of more than 50 fF. A heavier branch
+is split by place into clusters at most 100 um across. The driver keeps
+one cluster and moves to its centre, and a copy of the driver on the same
+input serves each other cluster from its centre. A driver one level above
+the leaves whose leaves lie together but away from it moves toward them
+until every leaf is within 50 um. The wire is shortened rather than the
+driver upsized, because the wire is the part of the delay that the
+placement estimate gets least right.
+
+The delay chains that bring early groups up to the balance target are
+sized on the delays that the timer measures for each cell in place. The
+first round puts one cell on each early group, and each later round
+resizes every chain whose group is still outside the 15 ps window, from
+the median delay of each master as placed. A ``BUFx2`` counted at a table
+value of 18 ps had cost 32.7 ps in front of a clock gate on release 1.1's
+routed block.
+
+The table compares full_08, the implementation run of release 1.1, with
+full_09, the first run with these steps. Skew is read on the parasitics of
+global routing, and the hold buffers are those added from the repair stage
+through the capture hold stage.
+
+============================================= ========== ==========
+Figure                                        full_08    full_09
+============================================= ========== ==========
+``core_clk`` skew over the four groups        85.1 ps    39.3 ps
+Hold buffers                                  5,444      4,479
+============================================= ========== ==========
+
 The insertion delay of ``core_clk`` is at most 450 ps at SS at any
 register. The port budgets count from the mean clock arrival at the port
 registers, so the chip must deliver the same arrival to the block's
@@ -485,21 +525,50 @@ drop read 2.62% against 2.4% (full_03). Signals use M2 to M7 only. The table giv
 built. Widths, spacings and pitches are in um, and the spacing is the gap
 between the VDD and VSS straps of a pair.
 
-======= ============ ======== ========= ======== ==========================================
+======= ============ ======== ========= ======== ==========================================================
 Layer   Direction    Width    Spacing   Pitch    Use
-======= ============ ======== ========= ======== ==========================================
+======= ============ ======== ========= ======== ==========================================================
 M1, M2  horizontal   0.018    n/a       0.54     cell rails on every row
-M5      vertical     0.120    0.072     5.4      straps, joined to the SRAM M4 supply bars
-M6      horizontal   0.288    0.096     5.4      straps
-M7      vertical     0.544    0.256     10.8     straps
+M5      vertical     0.120    0.072     5.4      straps, and one more pair at the centre of an SRAM channel
+M5      vertical     0.120    0.072     2.7      over the SRAMs, joined to their M4 supply bars and to M6
+M6      horizontal   0.288    0.096     5.4      straps, and one more pair along the core's north edge
+M7      vertical     0.544    0.256     2.7      straps, four sets at 10.8 um pitch
 M8      horizontal   1.600    2.000     10.0     top straps
 M9      vertical     1.600    2.000     10.0     top straps and the block's supply pins
-======= ============ ======== ========= ======== ==========================================
+======= ============ ======== ========= ======== ==========================================================
 
 The M9 straps are a VDD and VSS pair every 10 um, so that each 16 um pad on
 the 50 um grid covers straps of its own net. The M6 to M7 and M8 to M9 via
 arrays use a wider cut pitch than the tool's default, which breaks the
 kit's V6 and V8 spacing rules.
+
+Release 1.2 adds four parts to release 1.1's grid on M5 to M7, each at a
+cause of release 1.1's drop. M8, M9, the bump array, the feed points and
+the supply pins are those of release 1.1.
+
+The rows between two macros form channels about 4 um wide, with the SRAM
+clock buffers at both ends of each channel's top row. Where the 5.4 um
+pitch put a channel's only M5 pair at one end, the buffers at the other end
+drew their current through about 3.5 um of cell rail, and one of them was
+release 1.1's worst ``VSS`` point. A channel whose nearest M5 pair lies
+more than 0.5 um from its centre therefore gets one more pair at the
+centre.
+
+Since the core shrank to 377 rows, the last M6 pair lies 3.5 um below the
+core's north edge, so the top rows of the channels reached M6 only through
+M5. One more M6 pair runs along that edge, where release 1.0's core had an
+M6 ``VSS`` strap.
+
+The supply pins of an SRAM are M4 bars across the macro, and its current
+entered each bar through only two or three M5 crossings at the core's
+5.4 um pitch. Over the macros the M5 pairs run at 2.7 um and connect to M6
+as well as to the bars.
+
+The M7 pairs run every 2.7 um in place of 10.8 um, which spreads the
+current of the top straps over the SRAM row. M7 carries almost no signal
+wire, and full_09 routed globally without overflow. The added pairs stop at
+the last pair of the 10.8 um set, because the M8 straps end at their last
+via and must keep the extent that the abstract offers as supply pins.
 
 The static drop must stay within 3% of the supply on each rail at 1.25 times
 the peak load. The drop is linear in the load, so the limit at the measured
@@ -508,6 +577,20 @@ Liberty already gives about 3.0 mW for a macro clocked every cycle, so the
 sign-off configuration adds about 1.0 mW to each macro's own power in the
 functional load. The shift load comes from a random-fill shift simulation of
 the final netlist with each macro at 0.5 mW.
+
+The table gives the worst static drop estimated at global routing
+(``make ir-estimate``) for full_08 and for full_09, the first run with the
+grid of release 1.2. These are estimates for comparing grids on equal
+terms, not sign-off figures. The sign-off drop of release 1.2 comes from
+its release run, and that of release 1.1 is given in the document
+"Mealybug-IMD ime_array integration", section 6.3.
+
+======= ============ ============
+Rail    full_08      full_09
+======= ============ ============
+``VDD`` 2.562%       1.457%
+``VSS`` 2.159%       1.524%
+======= ============ ============
 
 10 Budgets
 ==========
