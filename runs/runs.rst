@@ -58,9 +58,11 @@ full_08   305d864 sign-off   +13.7 0     -2.7  0        0       6,341     42,549
 full_08   d3046f3 test ECO   n/a   n/a   +9.9  0        0       6,388     42,549 um2 20,006 um2
 full_08   d3046f3 sign-off   +13.7 0     +9.9  0        0       6,388     42,549 um2 20,006 um2
 rel_1.1   5dc2c4f sign-off   +13.7 0     +9.9  0        0       6,388     42,549 um2 20,006 um2
+full_09   ba85b14 clock tree +31.4 0     +19.9 n/a      n/a     4,479     42,549 um2 19,926 um2
+full_09   ba85b14 global rt. +30.1 0     +20.0 0        n/a     4,609     42,549 um2 19,936 um2
 ========= ======= ========== ===== ===== ===== ======== ======= ========= ========== ==========
 
-Records: full_08 (``full_08.rst``, the eighth pass in the 377-row core,
+Records: full_09 (``full_09.rst``, the first pass of release 1.2's flow with spare cells, the new tree stage and grid, recorded through global routing so far), full_08 (``full_08.rst``, the eighth pass in the 377-row core,
 which also gives the trials full_08a and full_08b, stopped after global
 routing and in detailed routing for the static drop estimate; their clock
 tree row gives setup and hold after the tree's functional repair and hold
