@@ -157,7 +157,44 @@ Closed for release 1.1 (runs/full_08.rst, runs/checks_1_1.rst):
   while their idle macro's output is unknown, a count that follows the
   random load pattern (runs/full_08.rst, section 10).
 
+In progress for release 1.2, the last base-layer revision (runs/full_09.rst;
+specification sections 8.4, 8.5 and 9; design review rows DR20 to DR25):
+- Spare cells: 24 islands of 18 LVT cells (432 cells, 52.5 um2) with their
+  own tie cells, gates and ties dont_touch, 48 spare scan flops clocked
+  ungated and stitched into their groups' chains (16 chains of 884 or
+  885); every stage from the stitch on checks the spares against the
+  manifest before it saves, and tests/faults/spares.sh shows the check
+  failing on a resized and on a moved spare. scripts/nearest_spares.tcl
+  lists the spares near a cell or point for a metal fix.
+- Tree stage: balance chains sized on measured delays, branches held to
+  50 fF, SRAM clocks fed by channel. full_09 read 39.3 ps of skew on its
+  global routes (full_08 85.1 ps read the same way) with 4,609 hold buffers
+  to global routing (5,947).
+- Grid: M5 to M7 straps added where release 1.1's drop was worst; M8, M9,
+  bumps, feed points and supply pins unchanged. full_09's static drop
+  estimate at global routing is `VSS` 1.524% and `VDD` 1.457% (full_08
+  2.159% and 2.562%).
+- West pins held by their centres (2.460 to 102.876 um), pitch (2.688 to
+  2.736 um) and M4 tracks; tests/faults/move_pin.tcl makes the bad input.
+- Metal-only stage: `make metal-eco METAL_EDIT=file METAL_VARIANT=name`
+  (flow/metal_eco.tcl) reconnects placed cells only, stops on any cell
+  added, moved or resized, routes the touched nets and writes a variant
+  with its own final database and GDS; signoff/ime_array_metal.toml judges
+  it by a whole sign-off run with a [frozen] table (base layers, pins,
+  outline; M1 to M7 and vias may change). The stage has been run on a
+  scratch database with two inverters spliced into a net, through the edit,
+  the check of the base layers and the incremental global route; its
+  detailed route was stopped for memory (37 GB) before it ended, so no
+  variant has been routed or signed off yet.
+
 Open:
+- full_09 reads 84.5 ps of clock-pin slew at TT on its global routes (10
+  pins over sign-off's 60 ps), all on one leaf where a balance delay cell
+  drives two spare flops in an SRAM channel and eight sequencer flops 40 um
+  away (runs/full_09.rst, section 5). The cure is at the tree stage and
+  needs a new run from 4_1_cts. full_09's detailed routing, ECO stages and
+  sign-off had not ended when this was written, and release 1.2 has not
+  been built.
 - Thinner margins of release 1.1 than release 1.0's, each passing
   (runs/release_1.1.rst, section 6): setup +13.7 ps against +15.6 (the same
   non-directional DC path), static drop `VDD` 2.248% and `VSS` 2.351%
