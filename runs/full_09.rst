@@ -29,7 +29,9 @@ Stage                Ended   Note
                              and checked
 4_1 to 4_4           01:10   tree, repair, shift and capture hold
 5_1_grt              01:22   no overflow
-5_2_route            running started 01:53
+5_2_route            03:05   61 min of routing, peak 37.8 GB; violations
+                             31,008, 4,725, 3,453, 81, ..., 5, 5 and 0
+5_3_eco              running started 03:05
 ==================== ======= ==============================================
 
 2 Spare cells
@@ -126,3 +128,33 @@ Detailed routing was started from this database, since the slew does not
 move the routing, to carry the rest of the flow through the routed
 stages. The cure belongs to the tree stage and needs a new run from
 4_1_cts.
+
+6 Routed block
+==============
+
+Detailed routing ended with no violation, and the spares passed their
+check in the route's session. The ECO stage's extraction of the routed
+database was read before any ECO change, one mode and corner a session,
+with scripts/clock_skew.tcl and scripts/read_timing.tcl on that SPEF. The
+table gives the reads beside full_08's on its own routed block.
+
+======================================= ==================== ====================
+Read on the routed, extracted block     full_08              full_09
+======================================= ==================== ====================
+``core_clk`` skew, four groups, SS      80.7 ps              62.9 ps
+Late arrival at registers, SS           n/a                  359.4 to 422.4 ps
+func, SS: setup (ECO stage's own read)  +13.8 ps             +5.5 ps
+shift, FF: hold                         n/a                  -0.6 ps
+capture, FF: hold                       n/a                  +11.7 ps
+Clock gate SE slew, FF                  n/a                  260.0 ps
+Register clock pins, TT                 n/a                  worst 79.2 ps, 5 over
+                                                             60 ps
+======================================= ==================== ====================
+
+The skew is within the 80 ps that the plan allows before the ECO stage.
+The two latest registers are the spare flops of island 20 in group 1
+(422.4 ps), whose group is otherwise no later than 403.3 ps, and the pins
+over 60 ps at TT are still those of the leaf of section 5, so the spare
+flops in the SRAM channels set both figures. The shift hold at FF is left
+to the ECO stage's test-mode sessions, as in earlier runs, and the setup
+to its functional round.
