@@ -31,7 +31,8 @@ Stage                Ended   Note
 5_1_grt              01:22   no overflow
 5_2_route            03:05   61 min of routing, peak 37.8 GB; violations
                              31,008, 4,725, 3,453, 81, ..., 5, 5 and 0
-5_3_eco              running started 03:05
+5_3_eco              running started 03:05; third route attempt
+                             (every signal net) from 04:05
 ==================== ======= ==============================================
 
 2 Spare cells
@@ -158,3 +159,20 @@ over 60 ps at TT are still those of the leaf of section 5, so the spare
 flops in the SRAM channels set both figures. The shift hold at FF is left
 to the ECO stage's test-mode sessions, as in earlier runs, and the setup
 to its functional round.
+
+7 ECO stage
+===========
+
+The ECO stage's test-mode sessions found the shift hold at FF at -0.6 ps
+and added 156 hold buffers (+10.0 ps after), and one more at SS; capture
+needed none (+11.7 ps at FF). The functional round found no clock gate
+enable below 0 ps of setup and left every routed net wired. Of the 314
+nets to route (157 new), the first route attempt stopped with DRT-1231, a
+pin without access point, at ``u_input.pin_word_q[73]$_DFF_P_/SE``, and
+the second, with that cell's nets added, at the SE pin of
+``u_filter_intra.u_satd.g_top[2].stored_magnitude[48]$_DFF_P_``. The third
+attempt routes every signal net in the guides, as the stage provides, and
+had not ended when this record was written. In full_08 the second attempt
+routed clean. Both pins are scan enables of flops beside which a hold
+buffer was placed, so pin access after the ECO's placement is a weakness
+of the stage that a later run must look at.
