@@ -173,6 +173,7 @@ the second, with that cell's nets added, at the SE pin of
 ``u_filter_intra.u_satd.g_top[2].stored_magnitude[48]$_DFF_P_``. The third
 attempt routes every signal net in the guides, as the stage provides, and
 had not ended when this record was written. In full_08 the second attempt
-routed clean. Both pins are scan enables of flops beside which a hold
-buffer was placed, so pin access after the ECO's placement is a weakness
-of the stage that a later run must look at.
+routed clean. Both pins are flop scan enables. Why the router found no
+access point there was not traced, and the stage's reliance on a whole
+reroute after two such stops is a weakness that a later run must look
+at.
