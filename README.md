@@ -192,9 +192,12 @@ Open:
   pins over sign-off's 60 ps), all on one leaf where a balance delay cell
   drives two spare flops in an SRAM channel and eight sequencer flops 40 um
   away (runs/full_09.rst, section 5). The cure is at the tree stage and
-  needs a new run from 4_1_cts. full_09's detailed routing, ECO stages and
-  sign-off had not ended when this was written, and release 1.2 has not
-  been built.
+  needs a new run from 4_1_cts. full_09 routed clean and read 62.9 ps of
+  skew on its extracted routed block before the ECO stage; in the ECO
+  stage two route attempts stopped with DRT-1231 at flop SE pins and the
+  third reroutes every signal net (runs/full_09.rst, section 7). Its test
+  ECO and sign-off had not run when this was written, and release 1.2 has
+  not been built.
 - Thinner margins of release 1.1 than release 1.0's, each passing
   (runs/release_1.1.rst, section 6): setup +13.7 ps against +15.6 (the same
   non-directional DC path), static drop `VDD` 2.248% and `VSS` 2.351%
