@@ -103,11 +103,13 @@ foreach name $group_nets {
 # cell of this step. A group earlier than the target by more than the
 # window gets a chain of delay cells, in front of its driver when the
 # driver serves that group alone, and otherwise after it, for the group's
-# registers only, at their centre. The target is the chosen percentile of
-# all arrivals in the first round and stays fixed, so that padding cannot
-# raise it; only early groups move, since moving late drivers up a level
-# loaded the upper nets and made the latest registers later still.
+# registers only, at the centre of each cluster of them (see below). The
+# target is the chosen percentile of all arrivals in the first round and
+# stays fixed, so that padding cannot raise it; only early groups move,
+# since moving late drivers up a level loaded the upper nets and made the
+# latest registers later still.
 set window      15.0
+set cluster_span [expr {30 * $dbu}]
 set percentile  [expr {[info exists ::env(BALANCE_PCT)] ? $::env(BALANCE_PCT) : 90}]
 set rounds      [expr {[info exists ::env(BALANCE_ROUNDS)] ? $::env(BALANCE_ROUNDS) : 8}]
 
@@ -248,6 +250,36 @@ proc remove_cell {inst} {
   odb::dbNet_destroy $output
 }
 
+# A group behind a shared driver can be as wide as its leaf, and the tree
+# builder's leaves reach 64 um against the 30 um asked of it. Its registers
+# are split by place into clusters no wider than the span, and each cluster
+# gets a chain of its own at its centre. In full_09 one BUFx4 after a leaf
+# buffer drove eight flops and, 40 um east of them, the two flops of a
+# spare island in an SRAM channel. Global routing drew that net out to
+# 21.3 fF against 9.9 fF on the estimate, and the spare flops read 84.5 ps
+# of clock slew at TT. Clusters are lists of {iterm x y}.
+proc clusters_within {pins span} {
+  set parts [list [lmap iterm $pins {list $iterm {*}[[$iterm getInst] getLocation]}]]
+  set within {}
+  while {[llength $parts]} {
+    set part  [lindex $parts 0]
+    set parts [lrange $parts 1 end]
+    set extent [part_extent $part]
+    if {$extent <= $span || [llength $part] < 2} {
+      lappend within $part
+      continue
+    }
+    set split [cluster_sinks $part [expr {int(ceil(double($extent) / $span))}]]
+    if {[llength $split] < 2} {
+      set sorted [lsort -real -index 1 $part]
+      set half [expr {[llength $part] / 2}]
+      set split [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
+    }
+    lappend parts {*}$split
+  }
+  return $within
+}
+
 proc median {values} {
   set values [lsort -real $values]
   return [lindex $values [expr {[llength $values] / 2}]]
@@ -298,6 +330,7 @@ proc nearest_chain {change ladder chain} {
 }
 
 set inserted 0
+set split_groups 0
 set target ""
 for {set round 1} {$round <= $rounds} {incr round} {
   estimate_parasitics -placement
@@ -394,14 +427,14 @@ for {set round 1} {$round <= $rounds} {incr round} {
       if {$before} {
         delay_chain [$input getNet] [list $input] $count $master {*}[$inst getLocation]
       } else {
-        set sum_x 0.0
-        set sum_y 0.0
-        foreach iterm $pins {
-          lassign [[$iterm getInst] getLocation] x y
-          set sum_x [expr {$sum_x + $x}]
-          set sum_y [expr {$sum_y + $y}]
+        set parts [clusters_within $pins $cluster_span]
+        foreach part $parts {
+          lassign [centre_of $part] x y
+          delay_chain $output [lmap sink $part {lindex $sink 0}] $count $master $x $y
         }
-        delay_chain $output $pins $count $master [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]
+        if {[llength $parts] > 1} {
+          incr split_groups
+        }
       }
       incr added
       continue
@@ -447,5 +480,31 @@ foreach inst [[ord::get_db_block] getInsts] {
     incr count
   }
 }
-utl::info FLW 52 "clock balance: $count delay cells"
+utl::info FLW 52 "clock balance: $count delay cells, $split_groups groups split by place"
+
+# ---------------------------------------------------------------- slew guard
+# A delay cell whose loads read more than the guard's slew at SS on the
+# estimate takes the strongest master of the heavy ladder. The bound is
+# some 32 ps at TT, about half the 60 ps limit, because routed wires can
+# double a leaf's slew (see the clusters above).
+set guard_slew 45.0
+set strongest  [[ord::get_db] findMaster [lindex $heavy_cells end]]
+estimate_parasitics -placement
+set guarded {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![is_delay_cell $inst] || [$inst getMaster] eq $strongest} {
+    continue
+  }
+  set worst 0.0
+  foreach pin [get_pins -of_objects [get_nets [[[$inst findITerm Y] getNet] getName]] -filter "direction == input"] {
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  if {$worst > $guard_slew} {
+    lappend guarded [format "%s %.1f ps" [$inst getName] $worst]
+  }
+}
+foreach entry $guarded {
+  [[ord::get_db_block] findInst [lindex $entry 0]] swapMaster $strongest
+}
+utl::info FLW 54 "slew guard: [llength $guarded] delay cells over $guard_slew ps to [$strongest getName] ([join $guarded {, }])"
 estimate_parasitics -placement
