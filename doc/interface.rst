@@ -45,6 +45,7 @@ ready are both high. ``in_ready`` and ``out_valid`` are driven from
 registers. ``out_ready`` may change in any cycle, and a record is shown until
 it is taken. Once ``out_valid`` is high it stays high, with ``out_data``
 unchanged, until the record is taken or a core reset takes effect.
+``in_valid`` may fall, and ``in_data`` change, before a word is taken.
 
 3 Packets
 =========
@@ -107,8 +108,11 @@ bits [8s+7 : 8s].
 BLOCK starts the scoring of one block. Its header carries the position and
 neighbour state, and its payload carries the left column. A BLOCK packet has
 one payload word for an 8x8 block and two for a 16x16 block. Any other length
-is a protocol error: the unit stays in step with packet boundaries, but the
-block's records are undefined.
+is a protocol error. The unit stays in step with packet boundaries, and the
+block is still scored. It gives as many records as section 6 gives a legal
+block, with its tag, and last set on the last, and it uses its source bank
+and rate table like any block. Only the records' candidates and costs are
+undefined.
 
 =========== ================ ===================================================
 Bits        Field            Meaning
@@ -121,8 +125,10 @@ Bits        Field            Meaning
 [91:89]     sb_y             block row in the superblock, in 8-sample units
 [88]        have_above       above neighbours available
 [87]        have_left        left neighbours available
-[86:81]     above_count      valid above samples from tile_x, 1 to 2w
-[80:75]     left_count       valid left samples from the top row, 1 to 2h
+[86:81]     above_count      valid above samples from tile_x, 1 to 2w,
+                             ignored when have_above is 0
+[80:75]     left_count       valid left samples from the top row, 1 to 2h,
+                             ignored when have_left is 0
 [74]        above_smooth     above neighbour uses a smooth mode
 [73]        left_smooth      left neighbour uses a smooth mode
 [72:65]     top_left         sample above and left of the block
@@ -140,7 +146,8 @@ the source bank in force. ``above_count`` must not exceed 4,096 - tile_x.
 ----------
 
 CONFIG sets the configuration state that later BLOCK packets copy. It has no
-payload.
+payload. A CONFIG whose length is not 0 takes effect, and its payload is
+skipped.
 
 =========== ============= =====================================================
 Bits        Field         Meaning
@@ -266,13 +273,18 @@ CONFIG between two BLOCK packets       Each block uses the CONFIG state in force
 ABOVE after BLOCK                      The block read its above samples at header
                                        acceptance. The ABOVE affects only blocks accepted
                                        after it.
-SOURCE to a bank that an accepted      The SOURCE header waits, with ``in_ready`` low,
-block uses                             until no accepted block uses that bank, then writes.
-RATE to a table that an accepted       The RATE header waits, with ``in_ready`` low, until
-block uses                             no accepted block uses that table, then writes.
+SOURCE to a bank that an accepted      The header is taken and waits, with at most the two
+block uses                             words after it. ``in_ready`` is then low until no
+                                       accepted block uses that bank, and the SOURCE then
+                                       writes.
+RATE to a table that an accepted       The header is taken and waits, with at most the two
+block uses                             words after it. ``in_ready`` is then low until no
+                                       accepted block uses that table, and the RATE then
+                                       writes.
 SOURCE or RATE to an unused bank or    Written at once, while blocks on the other bank or
 table                                  table run.
-BLOCK with two blocks accepted         The header waits, with ``in_ready`` low, until the
+BLOCK with two blocks accepted         The header is taken and waits, with at most the two
+                                       words after it. ``in_ready`` is then low until the
                                        oldest block has given its last record to the
                                        output queue.
 Equal costs                            The lower candidate number ranks first.
@@ -281,8 +293,11 @@ Output held off                        Blocks wait before they start. No record 
                                        or repeated, and records leave in order.
 ====================================== ====================================================
 
-A block is accepted when its header is accepted, and it uses its source bank
-and rate table until its last record has entered the output queue.
+A header that waits is accepted when it leaves the wait, and the words held
+behind it follow in order. A block is accepted when its header is accepted,
+so a third BLOCK header can be taken while two blocks are accepted. A block
+uses its source bank and rate table until its last record has entered the
+output queue.
 
 8 Resets
 ========
@@ -323,5 +338,5 @@ and ``core_rst_n`` acts on the unit reset registers directly.
 
 With two directional lanes, a 16x16 block with all 66 candidates takes
 ceil(56 / 2) x 32 = 896 cycles, and an 8x8 block 224 cycles. Blocks run back
-to back when the next block has been accepted and the output queue has room
-for its records.
+to back when the next block has been accepted and four entries of the output
+queue are free.

@@ -212,7 +212,7 @@ Signal                       Content
                              BLOCK payload
 ============================ ==================================================
 
-A BLOCK header is taken only when ``slot_busy`` of the next slot is low. A
+A BLOCK header is decoded only when ``slot_busy`` of the next slot is low. A
 SOURCE header waits while a busy slot uses its bank, and a RATE header
 while a busy slot uses its table. The edge unit reads the above macros in
 the cycle of ``above_read`` and the next, so no ``above_write`` can meet it.
