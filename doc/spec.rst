@@ -492,6 +492,15 @@ against it before it saves, and stops on any difference
 ``scripts/nearest_spares.tcl`` lists the spares nearest a cell or a point
 with the pins that a metal fix may use.
 
+A metal-only change writes its own copy of the manifest beside its
+database, in which every spare whose pins the change moved carries an
+eleventh field, ``used``. A used spare is still checked for its master,
+place, orientation, status and dont_touch, and a used flop for its clock,
+scan enable and the one scan load on QN, but its ties and other loads are
+free. A tie cell must drive every listed input of its island's unused
+spares and no input that the manifest does not list, so a used gate may
+keep some of its inputs tied.
+
 9 Power grid and IR drop
 ========================
 

@@ -2,79 +2,29 @@
 # metal_eco.tcl : metal-only change on a released database
 # ============================================================================
 # METAL_BASE  final database of the release that the change starts from
-# METAL_EDIT  Tcl file of edits, written with the procs below
+# METAL_EDIT  Tcl file of edits, written with the procs of metal_edits.tcl
 # FLOW_DIR    the variant's own folder; the routed result is saved there as
-#             5_4_fill.odb, from which flow/final.tcl writes the views
+#             5_4_fill.odb, from which flow/final.tcl writes the views, and
+#             beside it the spare manifest with the spares the edit used
 #
 # An edit may only reconnect pins of cells that are already placed, spare
 # cells above all. Any cell added, removed, resized or moved stops the stage.
 
-source [file join [file dirname [info script]] open.tcl]
 set here [file dirname [info script]]
+source [file join $here open.tcl]
+source [file join $here metal_edits.tcl]
 
 foreach name {METAL_BASE METAL_EDIT} {
   if {![info exists ::env($name)]} {
     utl::error FLW 150 "metal_eco.tcl needs $name"
   }
 }
+set base_manifest [file join [file dirname $::env(METAL_BASE)] spares.txt]
+if {![file exists $base_manifest]} {
+  utl::error FLW 163 "no spare manifest $base_manifest beside the base"
+}
 read_db $::env(METAL_BASE)
 set block [ord::get_db_block]
-
-# ---------------------------------------------------------------- edit procs
-namespace eval metal {
-  variable log {}
-
-  proc iterm {name} {
-    set slash [string last / $name]
-    set inst [[ord::get_db_block] findInst [string range $name 0 [expr {$slash - 1}]]]
-    if {$inst eq "NULL"} {
-      utl::error FLW 151 "no cell for pin $name"
-    }
-    set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
-    if {$iterm eq "NULL"} {
-      utl::error FLW 152 "no pin $name"
-    }
-    return $iterm
-  }
-
-  proc connect {pin net_name} {
-    set net [[ord::get_db_block] findNet $net_name]
-    if {$net eq "NULL"} {
-      set net [odb::dbNet_create [ord::get_db_block] $net_name]
-    }
-    set term [iterm $pin]
-    if {[$term getNet] ne "NULL"} {
-      $term disconnect
-    }
-    $term connect $net
-    variable log
-    lappend log "connect $pin $net_name"
-  }
-
-  proc disconnect {pin} {
-    set term [iterm $pin]
-    if {[$term getNet] ne "NULL"} {
-      $term disconnect
-    }
-    variable log
-    lappend log "disconnect $pin"
-  }
-
-  # Two spare inverters in series between a net's driver and one of its
-  # loads: the logic is unchanged and only wires move.
-  proc splice_pair {first second load} {
-    set net [[iterm $load] getNet]
-    if {$net eq "NULL"} {
-      utl::error FLW 153 "$load is on no net"
-    }
-    set name [$net getName]
-    connect $first/A  $name
-    connect $first/Y  ${first}_splice
-    connect $second/A ${first}_splice
-    connect $second/Y ${second}_splice
-    connect $load     ${second}_splice
-  }
-}
 
 # ---------------------------------------------------------------- edits
 set before {}
@@ -85,6 +35,7 @@ set pins {}
 foreach net [$block getNets] {
   dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
 }
+set spares_before [metal::spare_pins]
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -clock  M4-$::env(MAX_ROUTING_LAYER)
@@ -109,6 +60,12 @@ foreach inst [$block getInsts] {
 if {$moved > 0 || [dict size $before] != [llength [$block getInsts]]} {
   utl::error FLW 157 "the edit changes the base layers"
 }
+
+# ---------------------------------------------------------------- spare manifest
+# The route's save checks the spares against this copy, in which a spare
+# that the edit rewired is marked used and keeps only its cell checks.
+set used [metal::write_manifest $base_manifest $flow_dir/spares.txt $spares_before]
+utl::info FLW 164 "spares marked used in $flow_dir/spares.txt: [expr {[llength $used] ? [join $used {, }] : "none"}]"
 
 # ---------------------------------------------------------------- touched nets
 # Nets that lost their last pin are removed; every net whose pins changed is

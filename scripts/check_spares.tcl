@@ -4,6 +4,10 @@
 # Run on its own, it reads ODB (or FLOW_DIR/STAGE.odb) and exits 1 on any
 # failure. Sourced by save_stage in a flow session, it checks the block in
 # memory and stops the stage before the database is written.
+#
+# A metal change marks a spare that it rewired with an eleventh field "used"
+# on its manifest line. Its ties and loads are then free, and a used flop's
+# QN keeps its one scan load beside any new ones.
 
 set spare_standalone [expr {[[ord::get_db] getChip] eq "NULL"}]
 if {$spare_standalone} {
@@ -141,7 +145,7 @@ if {![file exists $spare_manifest]} {
     if {[string match #* $line] || [string trim $line] eq ""} {
       continue
     }
-    if {[catch {llength $line} count] || $count != 10} {
+    if {[catch {llength $line} count] || !($count == 10 || ($count == 11 && [lindex $line 10] eq "used"))} {
       spare_check::fail "manifest line not understood: $line"
       continue
     }
@@ -172,18 +176,25 @@ foreach inst [$block getInsts] {
   }
 }
 
-# the pins each island's ties must drive, from the manifest
+# The pins each island's ties must drive, those of its unused spares, and
+# the pins they may drive, every listed one. A used spare can keep some of
+# its inputs tied.
 set expected [dict create]
+set allowed  [dict create]
 foreach line $spare_lines {
-  lassign $line island name master x y orient status dont_touch group ties
+  lassign $line island name master x y orient status dont_touch group ties used
   foreach {pin level} $ties {
-    dict lappend expected "$island $level" $name/$pin
+    dict set allowed "$island $level" $name/$pin 1
+    if {$used eq ""} {
+      dict lappend expected "$island $level" $name/$pin
+    }
   }
 }
 
 set flops 0
+set used_count 0
 foreach line $spare_lines {
-  lassign $line island name master x y orient status dont_touch group ties
+  lassign $line island name master x y orient status dont_touch group ties used
   set inst [$block findInst $name]
   if {$inst eq "NULL"} {
     spare_check::fail "$name is missing"
@@ -208,7 +219,15 @@ foreach line $spare_lines {
     spare_check::fail "$name has dont_touch [$inst isDoNotTouch], listed $dont_touch"
   }
 
-  # tie cells drive their island's listed pins and nothing else
+  # used spares: cell checks only, and a flop's clock, enable and chain
+  if {$used ne ""} {
+    incr used_count
+    if {![string match SDF* $master]} {
+      continue
+    }
+  }
+
+  # tie cells drive their island's unused pins and no pin outside the list
   if {[string match TIE* $master]} {
     set level [expr {[string match TIEHI* $master] ? "high" : "low"}]
     set net NULL
@@ -224,10 +243,19 @@ foreach line $spare_lines {
     if {![$net isDoNotTouch]} {
       spare_check::fail "tie net [$net getName] of $name lost dont_touch"
     }
-    set want [lsort [expr {[dict exists $expected "$island $level"] ? [dict get $expected "$island $level"] : {}}]]
-    set have [lsort [lmap iterm [spare_check::loads $net] {spare_check::pin_name $iterm}]]
-    if {$have ne $want || [llength [$net getBTerms]]} {
-      spare_check::fail "$name drives [llength $have] pins and [llength [$net getBTerms]] ports, listed [llength $want] pins of its island"
+    set want [expr {[dict exists $expected "$island $level"] ? [dict get $expected "$island $level"] : {}}]
+    set may  [expr {[dict exists $allowed "$island $level"] ? [dict get $allowed "$island $level"] : {}}]
+    set have [lmap iterm [spare_check::loads $net] {spare_check::pin_name $iterm}]
+    set missing [lmap pin $want {if {$pin in $have} continue; set pin}]
+    set extra   [lmap pin $have {if {[dict exists $may $pin]} continue; set pin}]
+    if {[llength $missing]} {
+      spare_check::fail "$name misses [llength $missing] listed pins of its island's unused spares: [lsort $missing]"
+    }
+    if {[llength $extra]} {
+      spare_check::fail "$name drives [llength $extra] pins not listed: [lsort $extra]"
+    }
+    if {[llength [$net getBTerms]]} {
+      spare_check::fail "$name drives [llength [$net getBTerms]] ports"
     }
     continue
   }
@@ -244,7 +272,7 @@ foreach line $spare_lines {
       }
     }
   }
-  foreach {pin level} $ties {
+  foreach {pin level} [expr {$used eq "" ? $ties : {}}] {
     set iterm [$inst findITerm $pin]
     set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
     if {$net eq "NULL" || ![dict exists $tie_nets $level] || [$net getName] ne [dict get $tie_nets $level]} {
@@ -281,7 +309,12 @@ foreach line $spare_lines {
   }
   set qn [[$inst findITerm QN] getNet]
   set loads [spare_check::loads $qn]
-  if {$qn eq "NULL" || [llength $loads] != 1 || [llength [$qn getBTerms]] ||
+  if {$used ne ""} {
+    set chain [llength [lmap load $loads {if {![spare_check::scan_load $load 0]} continue; set load}]]
+    if {$qn eq "NULL" || $chain != 1} {
+      spare_check::fail "$name/QN has $chain scan loads, not one"
+    }
+  } elseif {$qn eq "NULL" || [llength $loads] != 1 || [llength [$qn getBTerms]] ||
       ![spare_check::scan_load [lindex $loads 0] 0]} {
     spare_check::fail "$name/QN has [llength $loads] loads, not one scan load"
   }
@@ -295,4 +328,4 @@ if {$spare_check::failures} {
   }
   utl::error FLW 120 "spare cells differ from [file tail $spare_manifest]"
 }
-puts "SPARES CHECK PASS: [llength $islands] islands, [llength $spare_lines] cells ($flops flops) as listed, in $spare_database"
+puts "SPARES CHECK PASS: [llength $islands] islands, [llength $spare_lines] cells ($flops flops, $used_count used) as listed, in $spare_database"

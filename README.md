@@ -164,8 +164,10 @@ specification sections 8.4, 8.5 and 9; design review rows DR20 to DR25):
   ungated and stitched into their groups' chains (16 chains of 884 or
   885); every stage from the stitch on checks the spares against the
   manifest before it saves, and tests/faults/spares.sh shows the check
-  failing on a resized and on a moved spare. scripts/nearest_spares.tcl
-  lists the spares near a cell or point for a metal fix.
+  failing on a resized and on a moved spare, and on a spliced spare
+  inverter pair unless the manifest marks the pair used.
+  scripts/nearest_spares.tcl lists the spares near a cell or point for a
+  metal fix.
 - Tree stage: balance chains sized on measured delays, branches held to
   50 fF, SRAM clocks fed by channel. full_09 read 39.3 ps of skew on its
   global routes (full_08 85.1 ps read the same way) with 4,609 hold buffers
@@ -179,13 +181,15 @@ specification sections 8.4, 8.5 and 9; design review rows DR20 to DR25):
 - Metal-only stage: `make metal-eco METAL_EDIT=file METAL_VARIANT=name`
   (flow/metal_eco.tcl) reconnects placed cells only, stops on any cell
   added, moved or resized, routes the touched nets and writes a variant
-  with its own final database and GDS; signoff/ime_array_metal.toml judges
-  it by a whole sign-off run with a [frozen] table (base layers, pins,
-  outline; M1 to M7 and vias may change). The stage has been run on a
-  scratch database with two inverters spliced into a net, through the edit,
-  the check of the base layers and the incremental global route; its
-  detailed route was stopped for memory (37 GB) before it ended, so no
-  variant has been routed or signed off yet.
+  with its own final database, GDS and spare manifest, in which the
+  spares that the edit rewired are marked used;
+  signoff/ime_array_metal.toml judges it by a whole sign-off run with a
+  [frozen] table (base layers, pins, outline; M1 to M7 and vias may
+  change). The stage has been run on a scratch database with two
+  inverters spliced into a net, through the edit, the check of the base
+  layers and the incremental global route; its detailed route was
+  stopped for memory (37 GB) before it ended, so no variant has been
+  routed or signed off yet.
 
 Open:
 - full_09 reads 84.5 ps of clock-pin slew at TT on its global routes (10
@@ -234,7 +238,8 @@ captures an unknown value, with its cause (an unknown clock or data).
 Spare cells (doc/spec.rst, section 8.5) are checked against the manifest
 of the stitch stage by every later stage before it saves, and by `make
 check-spares CHECK_STAGE=stage`; tests/faults/spares.sh shows the check
-failing on a resized and on a moved spare. For a metal-only fix,
+failing on a resized and on a moved spare, and on a spliced spare inverter
+pair unless the manifest marks the pair used. For a metal-only fix,
 
     NEAR='u_rank.record_valid$_SDFF_PP0_' STAGE=6_final FLOW_DIR=build/flow \
       openroad -no_init -no_splash -exit scripts/nearest_spares.tcl
