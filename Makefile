@@ -208,12 +208,13 @@ VIEWS := $(FLOW)/6_final.gds $(FLOW)/views/ime_array.lef \
 views: $(VIEWS)
 
 # The views, the scan chain order and a manifest in one folder, then the
-# set's own check, one session a corner. make check-handoff HANDOFF=folder
-# checks any copy of the set.
+# set's own check, one session a corner and one a mode for its SDC. make
+# check-handoff HANDOFF=folder checks any copy of the set.
 HANDOFF       ?= $(abspath $(FLOW)/../handoff)
 RUN           ?= unnamed
 SIGNOFF_RUN   ?= $(PROJECT_ROOT)/build/signoff/$(DESIGN_NAME)
 CHECK_CORNERS ?= $(VIEW_CORNERS)
+CHECK_MODES   ?= $(MODES)
 
 .PHONY: handoff check-handoff
 handoff: $(VIEWS) $(FLOW)/scan_chains.txt
@@ -228,6 +229,11 @@ check-handoff:
 	  $(RUN_ENV) HANDOFF_DIR='$(HANDOFF)' SIGNOFF_RUN='$(SIGNOFF_RUN)' CHECK_CORNER=$$corner \
 	    $(RUN_TCL) scripts/check_handoff.tcl 2>&1 | tee $(LOGS)/check_handoff_$$corner.log || status=1; \
 	done; \
+	$(foreach mode,$(CHECK_MODES), \
+	  echo "openroad scripts/check_handoff_sdc.tcl in $(mode)"; \
+	  $(RUN_ENV) HANDOFF_DIR='$(HANDOFF)' SIGNOFF_RUN='$(SIGNOFF_RUN)' CHECK_MODE=$(mode) \
+	    MODE_SDC_FILES='$(call mode_sdc,$(mode))' \
+	    $(RUN_TCL) scripts/check_handoff_sdc.tcl 2>&1 | tee $(LOGS)/check_handoff_$(mode).log || status=1;) \
 	exit $$status
 
 # ---------------------------------------------------------------- metal-only change

@@ -93,7 +93,10 @@ ASAP7 has one set of extraction rules, and the one SPEF serves every
 corner. Each mode's SDC holds the files that sign-off reads for that mode,
 in its order, written out as plain SDC from a session on the extracted
 block at SS. Its port budgets therefore name the register at the mean
-clock arrival that sign-off used.
+clock arrival that sign-off used. The files carry no unit command. Times
+are in ps and capacitances in fF, the units of the kit's Liberty, and a
+timer whose libraries use other units must be set to these before it reads
+them.
 
 3 Outline and pins
 ==================

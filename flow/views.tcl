@@ -10,8 +10,8 @@ file mkdir $flow_dir/views
 # A mode session reads the mode's files in the order that sign-off lists
 # them, on the extracted block at SS, and writes them out as plain SDC. The
 # port budgets then name the register that sign-off's SS session chose.
-# Times are written in ns, since an SDC carries no unit of its own and the
-# chip's libraries need not be in ps like the kit's.
+# The file is written in the units of the kit's Liberty (ps, fF, kohm),
+# because a timer reads an SDC in the units of its first library.
 if {[info exists ::env(VIEW_MODE)]} {
   set mode $::env(VIEW_MODE)
   if {![llength $::env(MODE_SDC_FILES)]} {
@@ -23,7 +23,7 @@ if {[info exists ::env(VIEW_MODE)]} {
   foreach sdc $::env(MODE_SDC_FILES) {
     read_sdc $sdc
   }
-  set_cmd_units -time ns -capacitance fF -resistance kohm
+  set_cmd_units -time ps -capacitance fF -resistance kohm
   write_sdc -no_timestamp -digits 6 $flow_dir/views/ime_array_$mode.sdc
   exit
 }

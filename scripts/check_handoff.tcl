@@ -316,34 +316,6 @@ if {$corner eq "slow"} {
   set uncovered [lmap layer $metals {expr {$layer in $obstructions ? [continue] : $layer}}]
   verdict "lef obstructions" [expr {![llength $uncovered]}] \
     "OBS on [llength $obstructions] layers, routing layers without one: [first $uncovered]"
-
-  # ---------------------------------------------------------------- mode constraints
-  # Each mode's SDC must be what sign-off's SS session read, as sign-off
-  # wrote it out, less the comment lines.
-  foreach mode {func shift capture} {
-    set reference $signoff/timing/$mode/SS/effective.sdc
-    if {![file exists $reference]} {
-      verdict "sdc $mode" 0 "no constraints of sign-off's SS session at $reference"
-      continue
-    }
-    set texts {}
-    foreach path [list $handoff/ime_array_$mode.sdc $reference] {
-      set file [open $path]
-      lappend texts [lsearch -all -inline -not -regexp [split [read $file] \n] {^\s*(#|$)}]
-      close $file
-    }
-    lassign $texts ours theirs
-    set clocks [llength [lsearch -all -regexp $ours {^create_(generated_)?clock}]]
-    set line 0
-    while {$line < max([llength $ours], [llength $theirs]) && [lindex $ours $line] eq [lindex $theirs $line]} {
-      incr line
-    }
-    set words "[llength $ours] lines, $clocks clocks, against [llength $theirs] lines of sign-off's SS session"
-    if {$ours ne $theirs} {
-      append words ", first difference: '[string range [lindex $ours $line] 0 79]'"
-    }
-    verdict "sdc $mode" [expr {$ours eq $theirs}] $words
-  }
 }
 
 # ---------------------------------------------------------------- timing model

@@ -17,12 +17,14 @@ missed=0
 
 # ---------------------------------------------------------------- faults
 # a pin left out of the abstract, an input turned into an output in the SS
-# model, and one buffer of the netlist one size up
+# model, one buffer of the netlist one size up, and the core_clk period
+# written in ns
 damage() {
   case $1 in
     lef_pin)           sed '/^  PIN out_valid$/,/^  END out_valid$/d' ;;
     liberty_direction) sed '/pin("in_valid")/,/direction/ s/direction : input;/direction : output;/' ;;
     netlist_cell)      sed '0,/^ BUFx2_ASAP7_75t_L /s// BUFx3_ASAP7_75t_L /' ;;
+    sdc_unit)          sed '/^create_clock -name core_clk / s/-period 943\.0*/-period 0.943000/' ;;
   esac
 }
 
@@ -31,6 +33,7 @@ faults=(
   "lef_pin           ime_array.lef       lef pins"
   "liberty_direction ime_array_slow.lib  liberty slow directions"
   "netlist_cell      ime_array.v         ime_array.v cells"
+  "sdc_unit          ime_array_func.sdc  sdc func clocks"
 )
 
 for fault in "${faults[@]}"; do
@@ -51,7 +54,7 @@ for fault in "${faults[@]}"; do
   fi
   echo "fault $name: $(diff "$good/$file" "$copy/$file" | grep '^[<>]' | head -2 | tr -s ' ' | paste -sd ' ')"
 
-  make --no-print-directory check-handoff HANDOFF="$copy" CHECK_CORNERS=slow LOGS="$copy.logs" \
+  make --no-print-directory check-handoff HANDOFF="$copy" CHECK_CORNERS=slow CHECK_MODES=func LOGS="$copy.logs" \
     > "$copy.log" 2>&1
   status=$?
   if [ $status -ne 0 ] && grep -q "^HANDOFF FAIL $item " "$copy.log"; then
