@@ -40,8 +40,10 @@ one folder (``build/handoff`` unless ``HANDOFF`` names another), and writes
 (``RUN``), the commit of the checkout (marked ``-dirty`` when the work tree
 differs from it) and the size and SHA-256 of every file. The target then
 checks the set against the final database and the sign-off run, one
-session a corner, and ``make check-handoff HANDOFF=folder`` repeats that
-check on any copy of the set.
+session a corner. It also reads each mode's SDC into the timer with the
+delivered netlist and the kit's libraries, and compares its clocks with
+those of sign-off's own files, one session a mode. ``make check-handoff
+HANDOFF=folder`` repeats these checks on any copy of the set.
 
 2.2 Contents
 ------------
