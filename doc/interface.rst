@@ -309,8 +309,9 @@ output queue.
 both assertion and release. A reset takes effect at the third rising edge of
 ``core_clk`` at which ``core_rst_n`` is low. From the cycle after that edge,
 ``in_ready`` and ``out_valid`` are low. A word accepted at the first three
-edges is discarded, and a record taken at them counts as delivered. Records
-not yet taken are lost.
+edges is discarded, and a record taken at them counts as delivered. Words
+accepted before the first of those edges take effect, including those waiting
+behind a header. Records not yet taken are lost.
 
 A core reset clears the packet state, the blocks in flight, the output queue
 and the configuration state (section 3.5). Source banks, the above line and

@@ -198,8 +198,10 @@ A core reset takes effect at the third rising edge of ``core_clk`` at which
 ``core_rst_n`` is low: two synchronizer flops and the unit reset register.
 From then on ``in_ready`` and ``out_valid`` are low, and they stay low until
 the fourth edge after ``core_rst_n`` rises. The SRAM contents are kept. One
-edge with the reset active clears every unit, so four edges of assertion
-leave margin for sampling. In test mode the synchronizer is bypassed and the
+edge with the reset active clears every unit but the input unit. The input
+unit first decodes the words it held from before the reset, at most three,
+and makes their writes, so it clears within three edges. The minimum of
+four edges covers that. In test mode the synchronizer is bypassed and the
 tester drives the unit reset registers directly. A test reset alone leaves
 the function running, and a core reset alone leaves the controller running.
 
@@ -686,10 +688,22 @@ value                               before any write or block. Equivalent.
 12 Status
 =========
 
-The RTL is frozen at commit 0da915a, the RTL of the first full pass, whose
-run record is "Run full_01: first full pass". The RTL is unchanged since the
-freeze, and the design, ports and figures of sections 1 to 7 are those of
-that commit.
+The RTL was frozen at commit 0da915a, the RTL of the first full pass, whose
+run record is "Run full_01: first full pass". Releases 1.0 to 1.2 are built
+from it. The RTL changes since the freeze are listed in the next table, each
+with the report or test that called for it.
+
+============ ================= ===============================================
+Unit         File              Change and reason
+============ ================= ===============================================
+Input        ``ime_input.sv``  A core reset cleared the skid queue and the pin
+                               register with the words held behind a waiting
+                               SOURCE, RATE or BLOCK header, so words taken
+                               before the reset were lost (interface, section
+                               8.1). The held words are now decoded in the
+                               reset's first cycles and their writes made.
+                               The ``reset_core`` test case fails without it.
+============ ================= ===============================================
 
 No report of the first full pass, up to and including its whole sign-off
 run, called for an RTL change. Its failing sign-off items lie in the

@@ -24,7 +24,13 @@ config        CONFIG, RATE, ABOVE, SOURCE and unknown packets between
 reset_core    traffic, drain, core reset in mid traffic, traffic again, twice;
               each reset is followed at once by the packets that restore the
               SRAM contents, and the first block after it runs on the reset
-              configuration
+              configuration; then six resets, each followed by a block that
+              reads the cells in question: three come right after the first
+              words of a write waiting for a running block (SOURCE, RATE,
+              and ABOVE behind an empty SOURCE), and three take words at
+              their first edges that must not write, behind a waiting
+              SOURCE header with none or one of its words taken and within
+              a flowing SOURCE
 reset_test    traffic with test resets, and one core and test reset after
               which a block starts at once on the retained SRAM contents
 filter        all five filter intra modes with zero to three directional
@@ -280,7 +286,6 @@ class Stream:
     def drain(self):
         self.inputs.append((5, 0))
         self.outputs.append((5, 0))
-        self.model.drain()
         self.stats["drains"] += 1
 
     def core_reset(self, with_test=False):
@@ -292,9 +297,6 @@ class Stream:
         self.outputs.append((2, 0))
         self.model.core_reset()
         self.slot = 0
-        for position in range(4096):
-            self.line_known[position] = self.line_known[position] and (
-                ("above", position >> 4) in self.model.written)
         self.stats["resets"] += 1
 
     def test_reset(self):
@@ -561,6 +563,65 @@ def reload(stream, images, rate_tables, line_span):
     stream.above_words(first >> 4, ((last - 1) >> 4) - (first >> 4) + 1)
 
 
+def held_source(stream, tile_x):
+    """SOURCE header over the 8x8 block at (6, 5) and two of its 18 words."""
+    stream.send(header(model.OP_SOURCE, 18, (32 * 5 + 2 * 6) << 108 | 1 << 107))
+    for _ in range(2):
+        stream.send(stream.rng.getrandbits(128))
+
+
+def held_rate(stream, tile_x):
+    """RATE header of 66 entries and the first two, both at rate 0."""
+    stream.send(header(model.OP_RATE, model.NUM_CAND, 1 << 107))
+    for _ in range(2):
+        stream.send(0)
+
+
+def held_above(stream, tile_x):
+    """Empty SOURCE header, then an ABOVE header of 4 words and its first."""
+    first = tile_x >> 4
+    samples = [stream.rng.randrange(256) for _ in range(16)]
+    stream.send(header(model.OP_SOURCE, 0, 1 << 107))
+    stream.send(header(model.OP_ABOVE, 4, first << 108))
+    stream.send(samples_word(samples))
+    stream.line[16 * first:16 * first + 16] = samples
+
+
+def held_resets(stream, picture):
+    """A write to bank 1, table 1 or the above line waits for a 16x16 block
+    on them, and a core reset comes as soon as its last word shown is taken.
+    The 8x8 block at (6, 5) after the reset reads what those words wrote."""
+    stream.rate(1, 0, [0xFFFFFFFF] * model.NUM_CAND)
+    above, left, top_left = picture.neighbours(0, 6, 5)
+    tile_x = picture.tile_x(6)
+    stream.set_line(tile_x, above)
+    for held in (held_source, held_rate, held_above):
+        stream.drain()
+        stream.config(1000, ALL, 1, 1)
+        picture_block(stream, picture, 1, 0, 0)
+        held(stream, tile_x)
+        stream.core_reset()
+        stream.config(1000, ALL, 1, 1)
+        stream.block(0, 6, 5, tile_x, left, top_left)
+
+    # The words taken at the first edges of the reset would write the cells
+    # of the block, behind a waiting SOURCE header and in a SOURCE that flows.
+    for waiting, taken in ((True, 0), (True, 1), (False, 3)):
+        stream.drain()
+        first = 32 * 5 + 2 * 6
+        if waiting:
+            stream.config(1000, ALL, 1, 1)
+            picture_block(stream, picture, 1, 0, 0)
+        else:
+            first -= taken
+        stream.send(header(model.OP_SOURCE, 18, first << 108 | 1 << 107))
+        for _ in range(taken):
+            stream.send(stream.rng.getrandbits(128))
+        stream.core_reset()
+        stream.config(1000, ALL, 1, 1)
+        stream.block(0, 6, 5, tile_x, left, top_left)
+
+
 def run_reset_core(folder):
     stream = Stream("reset_core", 505)
     rng = stream.rng
@@ -611,6 +672,9 @@ def run_reset_core(folder):
     for index in range(6):
         picture_block(stream, picture, index % 2, 2 * (index % 4), 2 * (index // 4),
                       smooth=random_smooth(rng))
+
+    # writes waiting for a running block when the reset comes
+    held_resets(stream, picture)
     return stream.finish(folder)
 
 

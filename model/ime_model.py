@@ -937,20 +937,16 @@ class ArrayModel:
     ime_array interface, section 7, make that the state at header acceptance.
 
     SRAM contents are tracked as known or unknown. Every entry is unknown
-    at power-up. A write makes it known, and a core reset makes unknown
-    every entry written after the last BLOCK header that preceded the last
-    drain, because such a write may have been cut short. A block that reads
-    an unknown entry raises StreamError.
+    at power-up, and a write makes it known. A core reset keeps every entry,
+    because the bench starts a reset only once the word before it has been
+    taken. A block that reads an unknown entry raises StreamError.
     """
 
     def __init__(self):
         self.source = [[[0] * 64 for _ in range(64)] for _ in range(2)]
         self.above_line = [0] * 4096
         self.rates = [[0] * 256 for _ in range(2)]
-        self.written = {}
-        self.position = 0
-        self.last_block = -1
-        self.commit = -1
+        self.written = set()
         self.packet = None
         self.blocks = []
         self.reset_config()
@@ -962,27 +958,17 @@ class ArrayModel:
         self.bank = 0
 
     # ---------------------------------------------------------- controls
-    def drain(self):
-        """Every record so far has left, so every earlier block is done."""
-        self.commit = self.last_block
-
     def core_reset(self):
-        """Core reset after a drain: state to reset, late writes unknown."""
-        for key, position in list(self.written.items()):
-            if position > self.commit:
-                del self.written[key]
+        """Core reset: packet and configuration state to reset, SRAMs kept."""
         self.packet = None
         self.reset_config()
 
     # ---------------------------------------------------------- words
     def feed(self, word):
         """Take one input word. Returns the records of a completed block."""
-        self.position += 1
         if self.packet is None:
             opcode = field(word, 127, 124)
             length = field(word, 123, 116)
-            if opcode == OP_BLOCK:
-                self.last_block = self.position
             if opcode == OP_CONFIG:
                 self.lam = field(word, 115, 100)
                 self.table = field(word, 99, 99)
@@ -1006,12 +992,12 @@ class ArrayModel:
             address = (field(header, 115, 108) + index) & 0xFF
             for s in range(16):
                 self.above_line[16 * address + s] = field(word, 8 * s + 7, 8 * s)
-            self.written[("above", address)] = self.position
+            self.written.add(("above", address))
         elif opcode == OP_RATE:
             address = (field(header, 115, 108) + index) & 0xFF
             table = field(header, 107, 107)
             self.rates[table][address] = field(word, 31, 0)
-            self.written[("rate", table, address)] = self.position
+            self.written.add(("rate", table, address))
         if len(packet["payload"]) == packet["length"]:
             return self._finish()
         return []
@@ -1026,7 +1012,7 @@ class ArrayModel:
                 for x in range(4):
                     self.source[bank][2 * row + y][4 * col + x] = field(cell, 8 * (4 * y + x) + 7,
                                                                         8 * (4 * y + x))
-        self.written[("source", bank, address)] = self.position
+        self.written.add(("source", bank, address))
 
     def _finish(self):
         packet = self.packet
@@ -1111,7 +1097,6 @@ def replay(in_path):
             model.core_reset()
             out.append((2, 0))
         elif code == 5:
-            model.drain()
             out.append((5, 0))
     return out
 
@@ -1460,13 +1445,14 @@ def selftest(trials=6, seed=1):
         except StreamError:
             pass
 
-        # writes after the last drained block are unknown after a core reset
+        # a packet cut by a core reset keeps the writes of its words so far
         model.packet = None
-        model.drain()
-        model.feed(header(OP_RATE, 1, 3 << 108 | 1 << 107))
+        entry = model.rates[1][4]
+        model.feed(header(OP_RATE, 2, 3 << 108 | 1 << 107))
         model.feed(1234)
         model.core_reset()
-        assert ("rate", 1, 3) not in model.written and ("rate", 1, 4) in model.written
+        assert model.rates[1][3] == 1234 and ("rate", 1, 3) in model.written
+        assert model.rates[1][4] == entry and model.packet is None
         assert model.mask == MASK_ALL and model.lam == 0 and model.table == 0 and model.bank == 0
 
     run("packet stream", stream)

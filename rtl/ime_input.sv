@@ -60,11 +60,17 @@ module ime_input
 );
 
   // ------------------------------------------------------------ unit reset
-  logic reset_q;
+  logic           reset_q;
+  logic [2:0]     reset_history_q;
+  logic           reset_first;
+  logic           reset_clear;
 
   always_ff @(posedge clk) begin
     reset_q <= reset_in;
+    reset_history_q <= {reset_history_q[1:0], reset_q};
   end
+
+  assign reset_first = reset_q & ~reset_history_q[0];
 
   // ------------------------------------------------------------ pin register
   // The word register loads whenever in_ready is high and holds while it is
@@ -99,8 +105,8 @@ module ime_input
   // ------------------------------------------------------------ skid queue
   // Two entries behind the pin register absorb the words that arrive while
   // in_ready falls. The decoder reads only the queue head, never the pin
-  // register, so a word needs two cycles to reach the outputs and a reset
-  // seen by reset_q still stops a word taken two edges earlier.
+  // register, so a word taken at the first edge of a reset is decoded at
+  // the third at the earliest, where its write is masked.
   logic [1:0]      queue_count_q;
   logic [127:0]    head;
   logic [127:0]    second_q;
@@ -119,7 +125,7 @@ module ime_input
 
   assign head_valid = queue_count_q != 2'd0;
   assign queue_kept = queue_count_q - {1'b0, queue_pop};
-  assign queue_move = pin_full & (queue_kept != 2'd2) & ~reset_q;
+  assign queue_move = pin_full & (queue_kept != 2'd2);
   assign queue_count_next = queue_kept + {1'b0, queue_move};
   assign pin_held_next = pin_full & ~queue_move;
 
@@ -131,11 +137,17 @@ module ime_input
     if (reset_q) begin
       ready_q <= 1'b0;
       ready_seen_q <= 1'b0;
-      pin_held_q <= 1'b0;
-      queue_count_q <= 2'd0;
     end else begin
       ready_q <= ({1'b0, queue_count_next} + {2'b00, pin_bound}) <= 3'd2;
       ready_seen_q <= in_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_clear) begin
+      pin_held_q <= 1'b0;
+      queue_count_q <= 2'd0;
+    end else begin
       pin_held_q <= pin_held_next;
       queue_count_q <= queue_count_next;
     end
@@ -174,6 +186,66 @@ module ime_input
 
   always_ff @(posedge second_clk) begin
     second_q <= pin_word_q;
+  end
+
+  // ------------------------------------------------------------ held words
+  // The words taken at the three edges before reset_q rises are the newest
+  // in the queue and the pin register, and are discarded. Older words there
+  // are decoded in the first cycles of the reset without waiting for a slot,
+  // since the reset frees both slots before their writes reach a macro. The
+  // queue and packet state are cleared at the edge that decodes the last of
+  // them, within three cycles of reset_q.
+  logic [1:0]     taken_history_q;
+  logic [1:0]     held_count;
+  logic [1:0]     recent_count;
+  logic [1:0]     flush_left;
+  logic [1:0]     flush_q;
+  logic           flush_more;
+  logic           head_fresh_q;
+  logic           fresh_decoded_q;
+
+  always_ff @(posedge clk) begin
+    taken_history_q <= {taken_history_q[0], pin_valid_q & ready_seen_q};
+  end
+
+  // The word taken at the last edge is the unheld word in the pin register,
+  // so it is left out of both counts.
+  assign held_count = queue_count_q + {1'b0, pin_held_q};
+  assign recent_count = {1'b0, taken_history_q[0]} + {1'b0, taken_history_q[1]};
+
+  always_comb begin
+    flush_left = flush_q;
+    if (reset_first) begin
+      if (held_count > recent_count) begin
+        flush_left = held_count - recent_count;
+      end else begin
+        flush_left = 2'd0;
+      end
+    end
+  end
+
+  assign flush_more = flush_left != 2'd0;
+
+  // Held words start at the head, so the head is valid while one is left,
+  // and the state clears with the last. The fourth cycle bound only
+  // resolves an unknown count at power-up.
+  assign reset_clear = reset_q & ((&reset_history_q) | (flush_left < 2'd2));
+
+  always_ff @(posedge clk) begin
+    if (reset_q & ~reset_clear) begin
+      flush_q <= flush_left - {1'b0, queue_pop};
+    end else begin
+      flush_q <= 2'd0;
+    end
+  end
+
+  // A word that moves from the pin register straight to the head was taken
+  // at the edge before, because a held word always meets a full queue.
+  // Decoded at the next edge, as reset_q rises, it is the word taken at the
+  // first edge of the reset.
+  always_ff @(posedge clk) begin
+    head_fresh_q <= queue_move & (queue_kept == 2'd0);
+    fresh_decoded_q <= queue_pop & head_fresh_q;
   end
 
   // ------------------------------------------------------------ packet state
@@ -233,7 +305,7 @@ module ime_input
     end
   end
 
-  assign take = head_valid & ~stall & ~reset_q;
+  assign take = head_valid & (reset_q ? flush_more : ~stall);
   assign queue_pop = take;
   assign header = take & ~in_payload;
   assign payload = take & in_payload;
@@ -245,7 +317,7 @@ module ime_input
   assign payload_write = payload & (kind_q != 4'd0);
 
   always_ff @(posedge clk) begin
-    if (reset_q) begin
+    if (reset_clear) begin
       remaining_q <= 8'd0;
       kind_q <= 4'd0;
       block_first_q <= 1'b0;
@@ -398,28 +470,33 @@ module ime_input
       alloc_valid_q <= 1'b0;
       above_read_q <= 1'b0;
       loaded_valid_q <= 1'b0;
-      source_valid_q <= 1'b0;
-      above_valid_q <= 1'b0;
-      rate_valid_q <= 1'b0;
     end else begin
       alloc_valid_q <= header_block;
       above_read_q <= header_block;
       loaded_valid_q <= (header_block & (length == 8'd0)) | (payload & (kind_q == OP_BLOCK) & (remaining_q == 8'd1));
-      source_valid_q <= payload & (kind_q == OP_SOURCE);
-      above_valid_q <= payload & (kind_q == OP_ABOVE);
-      rate_valid_q <= payload & (kind_q == OP_RATE);
     end
   end
 
-  // The strobes are also masked by reset_q. A word decoded in the cycle
-  // before reset_q rises then has no effect, as required for the words
-  // taken at the first three edges of a reset, and the macros, which have
-  // no reset, are never written from it.
+  // Write strobes have no reset, so the last held word, decoded at the edge
+  // that clears the state, still writes.
+  always_ff @(posedge clk) begin
+    source_valid_q <= payload & (kind_q == OP_SOURCE);
+    above_valid_q <= payload & (kind_q == OP_ABOVE);
+    rate_valid_q <= payload & (kind_q == OP_RATE);
+  end
+
+  // Block strobes are masked by reset_q, so a BLOCK decoded in a reset is
+  // cleared like any block in flight. Writes are masked only for the word
+  // taken at the reset's first edge, and the macros are never written from
+  // it.
+  logic           write_masked;
+
+  assign write_masked = reset_q & fresh_decoded_q;
   assign blk_alloc_valid = alloc_valid_q & ~reset_q;
   assign above_read_valid = above_read_q & ~reset_q;
   assign blk_loaded_valid = loaded_valid_q & ~reset_q;
-  assign source_write_valid = source_valid_q & ~reset_q;
-  assign above_write_valid = above_valid_q & ~reset_q;
-  assign rate_write_valid = rate_valid_q & ~reset_q;
+  assign source_write_valid = source_valid_q & ~write_masked;
+  assign above_write_valid = above_valid_q & ~write_masked;
+  assign rate_write_valid = rate_valid_q & ~write_masked;
 
 endmodule
