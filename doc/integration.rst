@@ -271,8 +271,10 @@ capture   1             0           one aligned group clock pulse every 5 ns
 In the functional mode the shift enable of every scan flop is a constant 0,
 since ``test_mode`` is low at its gate. The functional constraints
 therefore set every scan input false, and the flow checks that each scan
-flop's enable is that constant. The capture constraints do the same with
-the shift enable held at 0.
+flop's enable is that constant. The capture constraints set every scan
+input false too, since the shift enable is low at every capture edge, and
+they time the enable's buffer tree from the test clock controller against
+the dead period (section 7 of the specification).
 
 ``test_mode`` and ``scan_en`` are buffered inside the block as trees with
 repeaters, so a ``BUFx2``-class driver at the pin is enough.

@@ -221,15 +221,37 @@ group g + 1 has captured, so the capture is clean and 3.75 ns are left for
 setup. Scan flops are ``SDFH`` cells, which have only a QN output, so chains
 invert where the stitching passes QN on.
 
-The shift and capture modes are timed with ``test_se`` at its steady value
-(1 in shift, 0 in capture). It switches only in the middle of the dead
-period, 3.75 ns after the last rising group clock edge and 2.5 ns before
-the next, and the test clock testbench and the scan shift simulation fail
-when it switches anywhere else. In the functional mode ``test_mode`` holds
-``test_se`` at 0 through its enable gate, so no scan input is selected
-there. The functional and capture constraints therefore set the scan inputs
-false, and the flow checks that the shift enable of every scan flop is that
-constant.
+``test_se`` switches only in the middle of the dead period, 3.75 ns after
+the last rising group clock edge and 2.5 ns before the next. The test clock
+testbench and the scan shift simulation fail when it switches at the enable
+gate anywhere else. From the gate the switch crosses its buffer tree to
+every scan flop and clock gate SE pin and every SRAM hold, and the
+constraints bound that path from ``shift_mode_q`` by the two delay limits
+of the next table. The limits count from the edge of ``test_clk`` that
+loads ``shift_mode_q``, both clock latencies are included, and the timer
+applies the group clock's uncertainty and the pin's setup or hold time to
+each.
+
+======= ======== =========== =====================================================
+Limit   Value    Uncertainty Met when
+======= ======== =========== =====================================================
+maximum 2.5 ns   150 ps      every load has the new value before the next rising
+                             group clock edge
+minimum -3.75 ns 8 ps        no load has it before the hold time of the last
+                             rising group clock edge has passed
+======= ======== =========== =====================================================
+
+Both limits are timed at SS, TT and FF in the capture mode, which leaves
+``test_se`` free. That covers both directions of the switch, because the
+next rising edge comes 2.5 ns after it either way and capture pulses every
+group at that edge. The shift mode is timed with ``test_se`` held at 1, its
+value at every shift edge, so the tree is a constant there. In the
+functional mode ``test_mode`` holds ``test_se`` at 0 through its enable
+gate, so no scan input is selected there. The functional and capture
+constraints therefore set the scan inputs false, the capture constraints
+because ``test_se`` is low at every capture edge. The flow checks that the
+shift enable of every scan flop is a constant 0 in the functional mode and
+1 in shift, and that none is a constant in capture.
 
 Groups are contiguous spans of the strip, and no group holds more than 30%
 of the scanned flops. The map below gives the flop counts of the stitched

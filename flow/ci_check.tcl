@@ -64,21 +64,23 @@ foreach finding [sta::check_timing_cmd 0 0 0 0 1 0 0] {
 }
 
 # ---------------------------------------------------------------- scan enable
-# The functional and capture constraints cut every scan flop's SI check,
-# which holds only while each SE pin is a constant 0 there. Shift needs a
-# constant 1. The test modes are read with the steady enable, as in sign-off.
+# The functional constraints cut every scan flop's SI check, which holds
+# only while each SE pin is a constant 0 there. Shift needs a constant 1.
+# Capture cuts SI as well, but leaves the enable free so that its tree is
+# timed, so no SE pin may be a constant there. The test modes are read with
+# the enable constraints, as in sign-off.
 set mode [file rootname [file tail $::env(MODE_SDC)]]
 if {$mode ne "func"} {
   read_sdc [file join [file dirname $::env(MODE_SDC)] test_enable.sdc]
 }
-set expected [expr {$mode eq "shift" ? 1 : 0}]
+set expected [dict get {func 0 shift 1 capture X} $mode]
 set enables [get_pins -quiet */SE]
 set wrong 0
 foreach pin $enables {
   if {[sta::pin_sim_logic_value $pin] ne $expected} {
     incr wrong
     if {$wrong <= 5} {
-      fail "[get_full_name $pin] is not a constant $expected in $mode"
+      fail "[get_full_name $pin] is [sta::pin_sim_logic_value $pin], not $expected, in $mode"
     }
   }
 }

@@ -10,7 +10,9 @@
 # times them: full_05's ECO read +36.1 ps of shift hold at FF where sign-off
 # read -31.4 ps on scan inputs between registers of two gates. The constant
 # moves from the enable net to the scan flops' SE pins: scan inputs stay the
-# only data inputs timed, and the gates pass the group clocks.
+# only data inputs timed, and the gates pass the group clocks. The enable
+# tree to the gates and the SRAM holds is then live, and the window limits
+# of test_enable.sdc time it.
 
 unset_case_analysis [get_pins u_test_clocks.u_se_gate/Y]
 set scan_enables {}

@@ -54,6 +54,59 @@ if {[info exists ::env(READ_SPEF)] && $::env(READ_SPEF) ne ""} {
 set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
 set hold  [expr {[sta::worst_slack_cmd min] * 1e12}]
 
+# ---------------------------------------------------------------- shift enable tree
+# Capture leaves test_se free, so its tree is timed there against the dead
+# period (test_enable.sdc). Delays count from shift_mode_q's clock pin.
+set tree_lines {}
+if {$mode eq "capture"} {
+  set shift_mode [get_cells {u_test_clocks.shift_mode_q$*}]
+  set clock_pin [get_pins -of_objects $shift_mode -filter "lib_pin_name == CLK"]
+  set enable_gate [get_pins u_test_clocks.u_se_gate/Y]
+  foreach side {max min} {
+    set launch [get_property $clock_pin arrival_${side}_rise]
+    set ends [find_timing_paths -from $shift_mode -through $enable_gate -path_delay $side \
+      -group_path_count 100000 -endpoint_path_count 1]
+    if {![llength $ends]} {
+      utl::error FLW 82 "no $side path through the shift enable tree in capture"
+    }
+    array unset loads
+    foreach end $ends {
+      set pin  [$end pin]
+      set cell [get_cells -of_objects $pin]
+      set ref  [get_property $cell ref_name]
+      if {[string match fakeram* $ref]} {
+        set kind "SRAM pin"
+      } elseif {[get_property $pin lib_pin_name] ne "SE"} {
+        set kind "other pin"
+      } elseif {[string match ICG* $ref]} {
+        set kind "clock gate SE"
+      } else {
+        set kind "scan flop SE"
+      }
+      set delay [expr {[$end data_arrival_time] * 1e12 - $launch}]
+      set slack [expr {[$end slack] * 1e12}]
+      if {![info exists loads($kind)]} {
+        set loads($kind) [list 0 $delay [get_full_name $pin] $delay [get_full_name $pin] $slack]
+      }
+      lassign $loads($kind) count early early_pin late late_pin worst
+      if {$delay < $early} {
+        set early $delay
+        set early_pin [get_full_name $pin]
+      }
+      if {$delay > $late} {
+        set late $delay
+        set late_pin [get_full_name $pin]
+      }
+      set loads($kind) [list [incr count] $early $early_pin $late $late_pin [expr {min($worst, $slack)}]]
+    }
+    foreach kind [lsort [array names loads]] {
+      lassign $loads($kind) count early early_pin late late_pin worst
+      lappend tree_lines [format "  enable tree %s, %d %s: %.1f ps at %s to %.1f ps at %s, worst slack %.1f ps" \
+        $side $count $kind $early $early_pin $late $late_pin $worst]
+    }
+  }
+}
+
 # ---------------------------------------------------------------- slew and capacitance
 set se_slew 0.0
 set se_pin ""
@@ -91,5 +144,8 @@ utl::report [format "%s %s %s on %s: setup %.1f ps, hold %.1f ps" \
 utl::report [format "  clock gate SE: worst slew %.1f ps at %s" $se_slew $se_pin]
 utl::report [format "  register clock pins: %d, worst slew %.1f ps, %d over 45 ps, %d over 60 ps" \
   [llength $clock_pins] $clock_slew $over_45 $over_60]
+foreach line $tree_lines {
+  utl::report $line
+}
 report_check_types -max_slew -max_capacitance
 report_check_types -max_slew -max_capacitance -violators
