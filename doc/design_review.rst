@@ -236,5 +236,11 @@ DR25  A rebuilt tree moves the mean            medium That arrival stays within 
       neighbours.
 ===== ======================================== ====== ========================================= ==========================================
 
-The release 1.2 run has not been made yet, so no row of this table is
-covered so far.
+The release 1.2 run (runs/release_1.2.rst) covers DR20, DR21, DR22 and
+DR25. Its scan rules, floorplan check and scan shift simulation passed
+with the 48 spare flops on their chains, its tree and ECO stages ran with
+the spares checked after every stage, its drop is 1.437% on ``VDD`` and
+1.295% on ``VSS`` with the worst points given, and its mean port register
+arrival is 355.1 ps at SS against release 1.1's 357.7 ps. DR23 and DR24
+are not covered yet, since no metal-only variant has been routed and
+signed off.

@@ -20,9 +20,9 @@ needs to place, connect, time, supply and test the block.
 Some figures depend on the implementation run that produced the views.
 Each of them is given in a table whose source column names the run. The
 outline, pins, bumps and grid are those of the 377-row block, and the
-figures marked release 1.1 come from that release's run (commit 5dc2c4f),
-whose databases equal those of full_08, its implementation run, stage for
-stage. The
+figures marked release 1.2 come from that release's run (commit ae93b88),
+and those marked release 1.1 from that release's run (commit 5dc2c4f),
+whose databases equal those of full_08 stage for stage. The
 figures marked full_05 come from the fifth pass, on release 1.0's 382-row
 outline with the same pins and macro row, and no later run has replaced
 them.
@@ -168,15 +168,15 @@ The next table gives the clock figures of the latest sign-off run.
 ====================================== ======= ================================ ========================
 Figure                                 Corner  Value                            Source
 ====================================== ======= ================================ ========================
-``core_clk`` arrival at registers      SS      357.2 to 426.5 ps, mean 385.1    release 1.1 sign-off run
-``core_clk`` skew over four groups     SS      69.3 ps                          release 1.1 sign-off run
-Mean arrival at port registers         SS      357.7 ps                         release 1.1 sign-off run
-Mean arrival at port registers         TT      282.8 ps                         release 1.1 sign-off run
-Mean arrival at port registers         FF      242.0 ps                         release 1.1 sign-off run
-Model clock tree path, ``core_clk``    SS      309.8 ps min, 392.1 ps max       release 1.1 views
-Model clock tree path, ``core_clk``    TT      243.7 ps min, 326.3 ps max       release 1.1 views
-Model clock tree path, ``core_clk``    FF      207.1 ps min, 292.5 ps max       release 1.1 views
-Model clock tree path, ``test_clk``    SS      100.2 ps min, 104.6 ps max       release 1.1 views
+``core_clk`` arrival at registers      SS      357.9 to 419.5 ps, mean 381.9    release 1.2 sign-off run
+``core_clk`` skew over four groups     SS      61.6 ps                          release 1.2 sign-off run
+Mean arrival at port registers         SS      355.1 ps                         release 1.2 sign-off run
+Mean arrival at port registers         TT      281.3 ps                         release 1.2 sign-off run
+Mean arrival at port registers         FF      241.1 ps                         release 1.2 sign-off run
+Model clock tree path, ``core_clk``    SS      311.8 ps min, 385.4 ps max       release 1.2 views
+Model clock tree path, ``core_clk``    TT      250.0 ps min, 314.2 ps max       release 1.2 views
+Model clock tree path, ``core_clk``    FF      214.6 ps min, 276.9 ps max       release 1.2 views
+Model clock tree path, ``test_clk``    SS      99.4 ps min, 104.8 ps max        release 1.2 views
 ====================================== ======= ================================ ========================
 
 The arrivals at registers are late figures with the 5% derate, from
@@ -205,13 +205,15 @@ Ports                          Setup (ps)     Hold (ps)      Source
 ``out_data``                   +203.8         +57.4          release 1.1 sign-off run
 ``out_valid``                  +269.4         +73.6          release 1.1 sign-off run
 Whole block, every mode        +13.7          +9.9           release 1.1 sign-off run
+Whole block, every mode        +12.7          +9.6           release 1.2 sign-off run
 ============================== ============== ============== ========================
 
-The block's worst setup slack is in the functional mode at SS. Its worst
-hold slack is in the capture mode at FF, on a path from
-``u_edge.beat_fields_q[164]``, clocked through group 1's mux, to
-``u_nondir.bank_window[164]``, clocked through group 0's. Both pass, as
-does every other mode and corner.
+The per-port rows are not yet read from release 1.2's run. The block's
+worst setup slack in release 1.2 is in the functional mode at SS. Its worst
+hold slack is at FF, the same in every mode, on a path from
+``u_cost.select_result[25]`` to the address pin ``addr_in[5]`` of
+``u_cost.u_rate1.u_macro``. Both pass, as does every other mode and
+corner.
 
 The internal hold margins at FF are thin: +10.0 ps in shift and +9.9 ps in
 capture. They were met with the clocks driven as the constraints drive
@@ -416,27 +418,23 @@ The table gives the power and drop of the latest sign-off run.
 ================================ ========================================= ========================
 Figure                           Value                                     Source
 ================================ ========================================= ========================
-Power at the workload, SS        57.90 mW                                  release 1.1 sign-off run
-of which SRAMs                   31.92 mW                                  release 1.1 sign-off run
-of which clock tree              11.44 mW                                  release 1.1 sign-off run
-of which leakage                 3.12 mW                                   release 1.1 sign-off run
-Power in shift                   21.46 mW                                  release 1.1, scripts/shift_ir.sh
-Drop at the workload, ``VDD``    2.248% (14.2 mV)                          release 1.1 sign-off run
-Drop at the workload, ``VSS``    2.351% (14.8 mV)                          release 1.1 sign-off run
-Drop in shift, ``VDD``           0.424% (2.67 mV), 0.530% at 1.25 times    release 1.1, scripts/shift_ir.sh
-Drop in shift, ``VSS``           0.406% (2.56 mV), 0.508% at 1.25 times    release 1.1, scripts/shift_ir.sh
+Power at the workload, SS        58.56 mW                                  release 1.2 sign-off run
+of which SRAMs                   31.92 mW                                  release 1.2 sign-off run
+of which clock tree              12.09 mW                                  release 1.2 sign-off run
+of which leakage                 3.14 mW                                   release 1.2 sign-off run
+Power in shift                   21.56 mW                                  release 1.2, scripts/shift_ir.sh
+Drop at the workload, ``VDD``    1.437% (9.05 mV)                          release 1.2 sign-off run
+Drop at the workload, ``VSS``    1.295% (8.16 mV)                          release 1.2 sign-off run
+Drop in shift, ``VDD``           0.357% (2.25 mV), 0.446% at 1.25 times    release 1.2, scripts/shift_ir.sh
+Drop in shift, ``VSS``           0.349% (2.20 mV), 0.437% at 1.25 times    release 1.2, scripts/shift_ir.sh
 ================================ ========================================= ========================
 
-The release 1.1 drop is within the limit on both rails, at 1.25 times the
-load 2.81% on ``VDD`` and 2.94% on ``VSS``. The ``VSS`` drop rose with the
-loss of the nine ``VSS`` feed points of the east bump column, 153 against
-release 1.0's 162 (section 6.2).
+The release 1.2 drop is within the limit on both rails, at 1.25 times the
+load 1.80% on ``VDD`` and 1.62% on ``VSS``.
 
-The worst ``VDD`` point is at the cost unit's second rate SRAM
-(``u_cost.u_rate1.u_macro``, 299.7, 81.6 um), and the worst ``VSS`` point
-is at a clock buffer of ``u_source.u_bank2`` (240.9, 102.1 um), the same
-cells as in release 1.0. In full_03, with each ``VDD`` bump over one strap
-of its net, the ``VDD`` drop read 2.62%.
+The worst ``VDD`` point is at the balance delay cell ``clock_balance_409``
+(285.8, 101.8 um), and the worst ``VSS`` point at the source SRAM
+``u_source.u_bank3.u_macro`` (258.8, 81.3 um).
 
 7 Keep-outs and limits of the views
 ===================================

@@ -7,17 +7,17 @@ each by SATD plus lambda times a tabled rate, and returns the best four. It is
 one flat block in ASAP7 with eight SRAM macros, built for 943 ps (1.06 GHz) at
 SS, 0.63 V, 100 C.
 
-![Release 1.1 placement by unit](runs/full_08_units.png)
+![Release 1.2 placement by unit](runs/release_1.2_units.png)
 
-*Release 1.1 final placement (6_final of the release run at 5dc2c4f, 377
-rows, 409.32 x 103.95 um; `make pictures` on it draws full_08's picture
-byte for byte), cells coloured by unit: directional lanes, non-directional,
-filter intra, edge, input, sequencer, source, cost, rank and output; the
-eight SRAMs in the row on the north edge, pins in red. Release 1.0's
-placement, in the 382-row core, is runs/full_07_units.png.*
+*Release 1.2 final placement (6_final of the release run at ae93b88, 377
+rows, 409.32 x 103.95 um), cells coloured by unit: directional lanes,
+non-directional, filter intra, edge, input, sequencer, source, cost, rank
+and output; the eight SRAMs in the row on the north edge, pins in red.*
 
-The RTL passes its testbench, coverage and mutants, and is frozen at
-commit 0da915a (doc/spec.rst, section 12).
+Releases 1.0 to 1.2 are built from the RTL frozen at commit 0da915a. The
+input unit was changed after release 1.2 (commit 2305d2e, doc/spec.rst,
+section 12), and that RTL passes its testbench, coverage and mutants but
+has not been laid out yet.
 
 ## Releases
 
@@ -29,13 +29,14 @@ built, because a clone carries no tags.
 |---|---|---|---|---|---|
 | 1.0 | 87fa597 | 414.72 x 105.30 um, 43,670 um2 | 46.91% | SIGNOFF PASS ime_array: 30 passed; not applicable: frozen, antenna, rebuilt, levels | runs/release_1.0.rst |
 | 1.1 | 5dc2c4f | 409.32 x 103.95 um, 42,549 um2 | 48.27% | SIGNOFF PASS ime_array: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels | runs/release_1.1.rst |
+| 1.2 | ae93b88 | 409.32 x 103.95 um, 42,549 um2 | 48.13% | SIGNOFF PASS ime_array: 30 passed; not applicable: frozen, antenna, rebuilt, levels | runs/release_1.2.rst |
 
 Any release is rebuilt from its commit:
 
     git clone <repository> release && cd release
-    git checkout 5dc2c4f    # or 87fa597 for release 1.0
+    git checkout ae93b88    # or 5dc2c4f, 87fa597 for releases 1.1, 1.0
     make signoff SIGNOFF_RELEASE=1
-    make handoff RUN=release_1.1    # or RUN=release_1.0
+    make handoff RUN=release_1.2    # or RUN=release_1.1, release_1.0
 
 For release 1.0 that took 3 h 24 min at eight threads and gave the verdict
 above with every own check passing and the record check equal (19 of 19
@@ -57,35 +58,43 @@ project's working tree, with the same tb/, passes. From 5dc2c4f to the
 commit that adds its record only README.md, doc/, runs/ and the
 diagnostic scripts/scan_unknowns.sh with its probe module change.
 
+Release 1.2 adds spare cell islands, the tree stage's balance and SRAM
+clock feed, and M5 to M7 straps to release 1.1's block, with the same RTL,
+outline, pins, macros and bumps. Its stages were built on a fresh clone of
+0d33351 with an empty build/. The sign-off command refuses to write its
+record under the release bars, so a record run on the same databases
+wrote runs/signoff.csv, which ae93b88 adds, and the release sign-off ran
+on ae93b88 (runs/release_1.2.rst, sections 1 and 2). Every own check
+passed. Against release 1.1 the static drop fell to 1.437% and 1.295%
+(from 2.248% and 2.351%), the skew to 61.6 ps (69.3), and the clock slew
+at TT to 40.8 ps (48.9). Hold at FF is +9.6 ps in every mode, and setup
++12.7 ps.
+
 ## Targets and results
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Clock, core_clk at SS | 943 ps | +13.7 ps setup (func, SS); every mode and corner passes | release 1.1 sign-off run |
-| Lane-cycles per 16x16 block | at most 1,890 | 1,792 (896 cycles x 2 lanes) | bench workload run in the release 1.1 sign-off run, RTL 0da915a |
+| Clock, core_clk at SS | 943 ps | +12.7 ps setup (func, SS); every mode and corner passes | release 1.2 sign-off run |
+| Lane-cycles per 16x16 block | at most 1,890 | 1,792 (896 cycles x 2 lanes) | bench workload run in the release 1.2 sign-off run, RTL 0da915a |
 | Directional lanes | 2 to 4 | 2 | runs/synth_01.rst |
-| Placed instances | about 50,000 (plan corrected to about 100,000) | 102,089 cells on the final database (taps, fill excluded) | release 1.1 6_final, scripts/check_cells.tcl |
-| Die area | at most 43,700 um2 | 42,549 um2 (409.32 x 103.95 um) | release 1.1 floorplan, scripts/check_floorplan.tcl |
-| Utilization | 48% (48.0% to 48.5%, specification section 8.1) | 48.27% | release 1.1 6_final, scripts/check_cells.tcl |
-| SLVT share | at most 35% | 8.03% of cells | release 1.1 6_final, scripts/check_cells.tcl |
-| core_clk skew, four groups | 80 ps | 69.3 ps final; 80.7 ps routed, extracted, before the ECO stage | release 1.1 6_final (final), full_08 section 5 (before ECO), scripts/clock_skew.tcl |
-| Insertion delay at SS | at most 450 ps | 357.2 to 426.5 ps final, trunk wires included | release 1.1 6_final, scripts/clock_skew.tcl |
-| Port skew, core_clk at SS | 47.15 ps | 11.7 ps | release 1.1 sign-off run |
-| Static IR drop | 2.4% at the workload | VDD 2.248%, VSS 2.351% | release 1.1 sign-off run |
-| Shift IR drop | 2.4% | VDD 0.424%, VSS 0.406% on the final netlist | release 1.1, scripts/shift_ir.sh |
-| Hold in func, shift, capture | closed at SS and FF | func +13.6 ps, shift +10.0 ps, capture +9.9 ps (all at FF, the worst corner) | release 1.1 sign-off run |
-| Slew, capacitance | Liberty limits | 0 pins over; worst slew 0.2953 ns against 0.32 at a clock gate's SE at SS, capacitance 18.78 fF against 23.04 | release 1.1 sign-off run |
-| Clock slew | 60 ps at TT | 48.9 ps, 0 of 14,118 register clock pins over | release 1.1 sign-off run |
+| Placed instances | about 50,000 (plan corrected to about 100,000) | 100,639 cells on the final database (taps, ties, fill excluded) | release 1.2 6_final, scripts/check_cells.tcl |
+| Die area | at most 43,700 um2 | 42,549 um2 (409.32 x 103.95 um) | release 1.2 floorplan, scripts/check_floorplan.tcl |
+| Utilization | 48% (48.0% to 48.5%, specification section 8.1) | 48.13% | release 1.2 6_final, scripts/check_cells.tcl |
+| SLVT share | at most 35% | 8.69% of cells | release 1.2 6_final, scripts/check_cells.tcl |
+| core_clk skew, four groups | 80 ps | 61.6 ps | release 1.2 6_final, scripts/clock_skew.tcl |
+| Insertion delay at SS | at most 450 ps | 357.9 to 419.5 ps, trunk wires included | release 1.2 6_final, scripts/clock_skew.tcl |
+| Port skew, core_clk at SS | 47.15 ps | 20.1 ps | release 1.2 sign-off run |
+| Static IR drop | 2.4% at the workload | VDD 1.437%, VSS 1.295% | release 1.2 sign-off run |
+| Shift IR drop | 2.4% | VDD 0.357%, VSS 0.349% on the final netlist | release 1.2, scripts/shift_ir.sh |
+| Hold in func, shift, capture | closed at SS and FF | +9.6 ps in each mode at FF, the worst corner | release 1.2 sign-off run |
+| Slew, capacitance | Liberty limits | 0 pins over; worst slew 0.3049 ns against 0.32 at a scan input at SS, capacitance 18.53 fF against 23.04 | release 1.2 sign-off run |
+| Clock slew | 60 ps at TT | 40.8 ps, 0 of 14,166 register clock pins over | release 1.2 sign-off run |
 
-Every release 1.1 figure comes from its release run (`make signoff
-SIGNOFF_RELEASE=1` on a fresh clone of 5dc2c4f, runs/release_1.1.rst,
-sections 3 to 5), except the skew before the ECO stage, which is from
-full_08's record (section 5), whose databases the release run equals
-stage for stage; the others from the runs named. Release 1.0's figures are
-in runs/release_1.0.rst, section 4, and the margins of the two releases
-side by side in runs/release_1.1.rst, section 6: setup, the static drop on
-both rails, shift IR on `VSS`, power and skew are thinner than release
-1.0's, each passing, with its cause given there.
+Every release 1.2 figure comes from its release run (runs/release_1.2.rst,
+sections 3 to 5), the others from the runs named. The margins of releases
+1.0, 1.1 and 1.2 side by side are in runs/release_1.2.rst, section 6:
+hold at FF (+9.6 ps), setup, lockup-latch hold, port skew, data slew and
+power are thinner than release 1.1's, each passing.
 
 ## Status
 
@@ -157,72 +166,73 @@ Closed for release 1.1 (runs/full_08.rst, runs/checks_1_1.rst):
   while their idle macro's output is unknown, a count that follows the
   random load pattern (runs/full_08.rst, section 10).
 
-In progress for release 1.2, the last base-layer revision (runs/full_09.rst;
-specification sections 8.4, 8.5 and 9; design review rows DR20 to DR25):
+Closed for release 1.2, the last base-layer revision (runs/full_09.rst,
+runs/release_1.2.rst; specification sections 8.4, 8.5 and 9; design
+review rows DR20 to DR25):
 - Spare cells: 24 islands of 18 LVT cells (432 cells, 52.5 um2) with their
   own tie cells, gates and ties dont_touch, 48 spare scan flops clocked
   ungated and stitched into their groups' chains (16 chains of 884 or
-  885); every stage from the stitch on checks the spares against the
+  885). Every stage from the stitch on checks the spares against the
   manifest before it saves, and tests/faults/spares.sh shows the check
   failing on a resized and on a moved spare, and on a spliced spare
   inverter pair unless the manifest marks the pair used.
   scripts/nearest_spares.tcl lists the spares near a cell or point for a
   metal fix.
-- Tree stage: balance chains sized on measured delays, branches held to
-  50 fF, SRAM clocks fed by channel. full_09 read 39.3 ps of skew on its
-  global routes (full_08 85.1 ps read the same way) with 4,609 hold buffers
-  to global routing (5,947).
+- Tree stage: balance chains sized on measured delays and split by place,
+  a slew guard on the delay cells, branches held to 50 fF, SRAM clocks fed
+  by channel. Release 1.2 reads 61.6 ps of skew and 40.8 ps of clock slew
+  at TT.
 - Grid: M5 to M7 straps added where release 1.1's drop was worst; M8, M9,
-  bumps, feed points and supply pins unchanged. full_09's static drop
-  estimate at global routing is `VSS` 1.524% and `VDD` 1.457% (full_08
-  2.159% and 2.562%).
+  bumps, feed points and supply pins unchanged. Release 1.2's static drop
+  is `VDD` 1.437% and `VSS` 1.295%.
 - West pins held by their centres (2.460 to 102.876 um), pitch (2.688 to
   2.736 um) and M4 tracks; tests/faults/move_pin.tcl makes the bad input.
+- Release 1.2 signed off (runs/release_1.2.rst).
+
+After release 1.2, on main:
+- Input unit (commit 2305d2e): words taken before a core reset take
+  effect, including those held behind a waiting header; the `reset_core`
+  case shows the fault on the old RTL (interface, section 8.1).
+- Shift enable (commit e313ead): the capture mode times the enable tree
+  from the test clock controller to every SE pin and SRAM hold against
+  the dead period (specification, section 7). On release 1.2's
+  global-routed database the worst slack is +1489.8 ps on the maximum and
+  +3716.3 ps on the minimum.
+- Hand-off SDCs (commit f60b043) written in ps and fF, the kit's units,
+  and the hand-off check reads each into the timer with the delivered
+  netlist and the kit's libraries.
 - Metal-only stage: `make metal-eco METAL_EDIT=file METAL_VARIANT=name`
   (flow/metal_eco.tcl) reconnects placed cells only, stops on any cell
   added, moved or resized, routes the touched nets and writes a variant
   with its own final database, GDS and spare manifest, in which the
-  spares that the edit rewired are marked used;
+  spares that the edit rewired are marked used.
   signoff/ime_array_metal.toml judges it by a whole sign-off run with a
   [frozen] table (base layers, pins, outline; M1 to M7 and vias may
-  change). The stage has been run on a scratch database with two
-  inverters spliced into a net, through the edit, the check of the base
-  layers and the incremental global route; its detailed route was
-  stopped for memory (37 GB) before it ended, so no variant has been
-  routed or signed off yet.
+  change). The edit, the manifest and the spare check were run on release
+  1.2's placed database without routing. The first trial's edit is
+  eco/metal_trial.tcl.
 
 Open:
-- full_09 reads 84.5 ps of clock-pin slew at TT on its global routes (10
-  pins over sign-off's 60 ps), all on one leaf where a balance delay cell
-  drives two spare flops in an SRAM channel and eight sequencer flops 40 um
-  away (runs/full_09.rst, section 5). The cure is at the tree stage and
-  needs a new run from 4_1_cts. full_09 routed clean and read 62.9 ps of
-  skew on its extracted routed block before the ECO stage; in the ECO
-  stage two route attempts stopped with DRT-1231 at flop SE pins and the
-  third reroutes every signal net (runs/full_09.rst, section 7). Its test
-  ECO and sign-off had not run when this was written, and release 1.2 has
-  not been built.
-- Thinner margins of release 1.1 than release 1.0's, each passing
-  (runs/release_1.1.rst, section 6): setup +13.7 ps against +15.6 (the same
-  non-directional DC path), static drop `VDD` 2.248% and `VSS` 2.351%
-  against 2.4% (153 `VSS` feed points against release 1.0's 162), shift
-  IR `VSS` 0.406%, power 57.90 mW against 57.71, skew 69.3 ps against 59.1.
-  The skew is set by group 3's latest flops, behind a balance delay cell
-  that costs 32.7 ps where the balance step assumes 18 ps and a level-2
-  branch of one BUFx12 on 67 fF; with both changed, the SRAM clock feed of
-  group 1 bounds it (runs/full_08.rst, section 10). The tree-stage changes
-  and the ninth `VSS` column of feed points each need a new full run.
+- The RTL, constraint and hand-off changes after release 1.2 need a new
+  layout and sign-off in every mode and corner. Until then the last
+  release carries the input-word loss at a core reset and delivers its
+  SDCs in ns (runs/release_1.2.rst, section 9). The sign-off figures move
+  with the capture constraints (timed and excepted endpoints), so that
+  run writes a new record first.
+- No metal-only variant has been routed or signed off. The route of a
+  variant needs about 37 GB, as much as the flow's detailed route.
+- Thinner margins of release 1.2 than release 1.1's, each passing
+  (runs/release_1.2.rst, section 6): hold at FF +9.6 ps in every mode (one
+  rate SRAM address path), setup +12.7 ps, lockup-latch hold +19.5 ps at
+  FF, port skew 20.1 ps, data slew 304.9 ps against 320, power 58.56 mW.
+  The latest register is still a spare flop in an SRAM channel.
 - At the release bars, which count the design's own bench alone, mutant
   11 (the SRAM enable freed in shift, `~test_se` stuck at 1 in
   `u_source.u_bank3.macro_enable`) survives; the capture run with the
   macro pin watch (an extra bench), the project fault `sram_enable_freed`
-  and the scan shift simulation catch it. The mutant bars pass (26 of 30,
-  18 of 20 in control logic).
-- Thin margins of release 1.0, each passing: shift hold +4.9 ps and capture
-  hold +6.1 ps at FF, SE slew 0.3148 ns against 0.32 ns, setup +15.6 ps at
-  SS, VSS drop 2.257% against 2.4% (runs/full_07.rst, section 8; the same
-  in runs/release_1.0.rst, section 7). The chip's clock edges at the
-  block's pins can eat the hold margins (doc/integration.rst, section 4.1).
+  and the scan shift simulation catch it. The mutant bars pass.
+- The chip's clock edges at the block's pins can eat the hold margins
+  (doc/integration.rst, section 4.1).
 
 ## Use
 
