@@ -245,8 +245,9 @@ scripts/margin_table.py on this run's sign-off folder and checks; the
 columns of releases 1.0 and 1.1 are copied from release 1.1's record,
 section 6, since their sign-off folders are not kept. The lockup-latch
 rows are the worst hold of a shift path that starts or ends at a lockup
-latch, and the slew and capacitance rows the worst over every mode and
-corner.
+latch, the slew and capacitance rows the worst over every mode and
+corner, and the insertion and port register rows are from the releases'
+records (release 1.0's record gives no port register mean).
 
 ===================== =========== =========== ===========
 Margin                Release 1.0 Release 1.1 Release 1.2
@@ -272,6 +273,8 @@ shift IR VDD          0.433%      0.424%      0.357%
 shift IR VSS          0.376%      0.406%      0.349%
 power                 57.71 mW    57.90 mW    58.56 mW
 skew, four groups     59.1 ps     69.3 ps     61.6 ps
+insertion SS, ps      359.8-418.9 357.2-426.5 357.9-419.5
+port register mean SS n/a         357.7 ps    355.1 ps
 utilization           46.91%      48.27%      48.13%
 ===================== =========== =========== ===========
 
