@@ -241,6 +241,7 @@ DR25. Its scan rules, floorplan check and scan shift simulation passed
 with the 48 spare flops on their chains, its tree and ECO stages ran with
 the spares checked after every stage, its drop is 1.437% on ``VDD`` and
 1.295% on ``VSS`` with the worst points given, and its mean port register
-arrival is 355.1 ps at SS against release 1.1's 357.7 ps. DR23 and DR24
-are not covered yet, since no metal-only variant has been routed and
-signed off.
+arrival is 355.1 ps at SS against release 1.1's 357.7 ps. The metal-only
+trial (runs/metal_trial_1.rst) covers DR23 and DR24. Its whole sign-off
+run passed routing, DRC, LVS, equivalence and timing with the frozen table,
+and the scan rules held 16 chains of 884 or 885 flops.

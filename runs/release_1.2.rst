@@ -386,8 +386,8 @@ Nothing fails and nothing is pending. Listed:
   hold margins (doc/integration.rst, section 4.1).
 - The latest register, at 419.5 ps, is still a spare flop in an SRAM
   channel (``spare_20_flop_1``), and it sets the skew.
-- No metal-only variant has been routed or signed off yet. The edit for
-  the first trial is eco/metal_trial.tcl.
+- The metal-only trial on this release's database came after it
+  (runs/metal_trial_1.rst).
 - At the release bars, which count the design's own bench alone, mutant
   11 (the SRAM enable freed in shift) survives, as in releases 1.0 and
   1.1. The macro pin watch run, the project fault ``sram_enable_freed``

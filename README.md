@@ -208,9 +208,7 @@ After release 1.2, on main:
   spares that the edit rewired are marked used.
   signoff/ime_array_metal.toml judges it by a whole sign-off run with a
   [frozen] table (base layers, pins, outline; M1 to M7 and vias may
-  change). The edit, the manifest and the spare check were run on release
-  1.2's placed database without routing. The first trial's edit is
-  eco/metal_trial.tcl.
+  change). Its first trial is recorded in runs/metal_trial_1.rst.
 
 Open:
 - The RTL, constraint and hand-off changes after release 1.2 need a new
@@ -219,8 +217,15 @@ Open:
   SDCs in ns (runs/release_1.2.rst, section 9). The sign-off figures move
   with the capture constraints (timed and excepted endpoints), so that
   run writes a new record first.
-- No metal-only variant has been routed or signed off. The route of a
-  variant needs about 37 GB, as much as the flow's detailed route.
+- The metal-only trial on release 1.2 (eco/metal_trial.tcl, a spare
+  inverter pair spliced into one net) routed clean and gave `SIGNOFF PASS
+  ime_array-trial: 29 passed` under signoff/ime_array_metal.toml, with 0
+  cells added, moved or resized and 6 nets rerouted (runs/metal_trial_1.rst).
+  It ran by hand in a tree of release 1.2's commit with the metal-only
+  scripts added, so `make metal-eco` and the own checks of
+  scripts/signoff.sh on a variant folder are not yet run as such. The
+  route changed vias on two nets that the edit did not touch, one a clock
+  net. A variant's route needs about 39 GB.
 - Thinner margins of release 1.2 than release 1.1's, each passing
   (runs/release_1.2.rst, section 6): hold at FF +9.6 ps in every mode (one
   rate SRAM address path), setup +12.7 ps, lockup-latch hold +19.5 ps at
