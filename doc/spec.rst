@@ -505,7 +505,10 @@ flops are held by their fixed placement alone. They are sinks of the tree,
 the balancing and the skew figures like any register. Repair has no
 reason to resize them, because their only load is the next scan input,
 whose checks are cut in the functional and capture modes, and shift mode
-is repaired for hold with buffers alone. The 48 spare flops fall on groups
+is repaired for hold with buffers alone. No chain ends on a spare flop:
+a chain's last flop drives the link to its scan output port on the west
+edge, which the slew repair of the test nets sizes up, so the chain's
+last functional flop of the same group takes the end instead. The 48 spare flops fall on groups
 0 to 3 as 12, 22, 8 and 6.
 
 The stitch stage writes a manifest of every spare (place, orientation,

@@ -311,6 +311,30 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set members [lrange $order $next [expr {$next + $length - 1}]]
   incr next $length
 
+  # No chain ends on a spare flop. A chain's last flop drives the link to
+  # its scan output port on the west edge, which the test net stage's slew
+  # repair sizes up, and a spare keeps the master of its manifest. The
+  # chain's last functional flop of the same group takes the end instead.
+  if {[string match spare_* [[lindex $members end 0] getName]]} {
+    set end_group [lindex $members end 1]
+    set swap -1
+    for {set k [expr {[llength $members] - 1}]} {$k >= 0} {incr k -1} {
+      lassign [lindex $members $k] candidate group
+      if {$group != $end_group} {
+        break
+      }
+      if {![string match spare_* [$candidate getName]]} {
+        set swap $k
+        break
+      }
+    }
+    if {$swap < 0} {
+      utl::error DFT 917 "chain $chain ends on spare flops with no other flop of group $end_group before them"
+    }
+    set members [concat [lreplace $members $swap $swap] [list [lindex $members $swap]]]
+    utl::info DFT 918 "chain $chain ends on [[lindex $members end 0] getName] in place of a spare flop"
+  }
+
   # scan input
   set in_port [$block findBTerm "scan_in\[$chain\]"]
   set link [$in_port getNet]
