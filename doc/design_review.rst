@@ -245,3 +245,10 @@ arrival is 355.1 ps at SS against release 1.1's 357.7 ps. The metal-only
 trial (runs/metal_trial_1.rst) covers DR23 and DR24. Its whole sign-off
 run passed routing, DRC, LVS, equivalence and timing with the frozen table,
 and the scan rules held 16 chains of 884 or 885 flops.
+
+The release 1.3 run (runs/release_1.3.rst) carries the fixes of DR20 to
+DR25 unchanged. Its first build stopped when the test net stage resized a
+spare flop that ended a chain, which the spare check caught; with the
+stitch keeping spare flops off chain ends (commit 2ea4c80) every stage's
+spare check passed. Its drop is 1.343% on ``VDD`` and 1.294% on ``VSS``,
+and its mean port register arrival is 355.2 ps at SS.

@@ -20,8 +20,8 @@ needs to place, connect, time, supply and test the block.
 Some figures depend on the implementation run that produced the views.
 Each of them is given in a table whose source column names the run. The
 outline, pins, bumps and grid are those of the 377-row block, and the
-figures marked release 1.2 come from that release's run (commit ae93b88),
-and those marked release 1.1 from that release's run (commit 5dc2c4f),
+figures marked release 1.3 come from that release's run (commit 66a8bd5),
+those marked release 1.1 from that release's run (commit 5dc2c4f),
 whose databases equal those of full_08 stage for stage. The
 figures marked full_05 come from the fifth pass, on release 1.0's 382-row
 outline with the same pins and macro row, and no later run has replaced
@@ -168,15 +168,15 @@ The next table gives the clock figures of the latest sign-off run.
 ====================================== ======= ================================ ========================
 Figure                                 Corner  Value                            Source
 ====================================== ======= ================================ ========================
-``core_clk`` arrival at registers      SS      357.9 to 419.5 ps, mean 381.9    release 1.2 sign-off run
-``core_clk`` skew over four groups     SS      61.6 ps                          release 1.2 sign-off run
-Mean arrival at port registers         SS      355.1 ps                         release 1.2 sign-off run
-Mean arrival at port registers         TT      281.3 ps                         release 1.2 sign-off run
-Mean arrival at port registers         FF      241.1 ps                         release 1.2 sign-off run
-Model clock tree path, ``core_clk``    SS      311.8 ps min, 385.4 ps max       release 1.2 views
-Model clock tree path, ``core_clk``    TT      250.0 ps min, 314.2 ps max       release 1.2 views
-Model clock tree path, ``core_clk``    FF      214.6 ps min, 276.9 ps max       release 1.2 views
-Model clock tree path, ``test_clk``    SS      99.4 ps min, 104.8 ps max        release 1.2 views
+``core_clk`` arrival at registers      SS      358.4 to 403.1 ps, mean 382.2    release 1.3 sign-off run
+``core_clk`` skew over four groups     SS      44.7 ps                          release 1.3 sign-off run
+Mean arrival at port registers         SS      355.2 ps                         release 1.3 sign-off run
+Mean arrival at port registers         TT      280.8 ps                         release 1.3 sign-off run
+Mean arrival at port registers         FF      240.3 ps                         release 1.3 sign-off run
+Model clock tree path, ``core_clk``    SS      314.9 ps min, 369.8 ps max       release 1.3 views
+Model clock tree path, ``core_clk``    TT      249.9 ps min, 297.5 ps max       release 1.3 views
+Model clock tree path, ``core_clk``    FF      213.0 ps min, 258.8 ps max       release 1.3 views
+Model clock tree path, ``test_clk``    SS      102.3 ps min, 106.9 ps max       release 1.3 views
 ====================================== ======= ================================ ========================
 
 The arrivals at registers are late figures with the 5% derate, from
@@ -206,17 +206,19 @@ Ports                          Setup (ps)     Hold (ps)      Source
 ``out_valid``                  +269.4         +73.6          release 1.1 sign-off run
 Whole block, every mode        +13.7          +9.9           release 1.1 sign-off run
 Whole block, every mode        +12.7          +9.6           release 1.2 sign-off run
+Whole block, every mode        +13.3          +10.0          release 1.3 sign-off run
 ============================== ============== ============== ========================
 
-The per-port rows are not yet read from release 1.2's run. The block's
-worst setup slack in release 1.2 is in the functional mode at SS. Its worst
-hold slack is at FF, the same in every mode, on a path from
-``u_cost.select_result[25]`` to the address pin ``addr_in[5]`` of
-``u_cost.u_rate1.u_macro``. Both pass, as does every other mode and
-corner.
+The per-port rows are not yet read from the runs of releases 1.2 and 1.3.
+The block's worst setup slack in release 1.3 is in the functional mode at
+SS, at a clock gate enable. Its worst hold slack is at FF in shift, on a
+scan path from ``u_nondir.u_satd.s3_max[37]`` to
+``u_nondir.u_satd.s3_max[35]/SI``; the functional mode's worst hold at FF
+is +16.2 ps, at the input register ``u_input.pin_word_q[99]``. Both pass,
+as does every other mode and corner.
 
-The internal hold margins at FF are thin: +10.0 ps in shift and +9.9 ps in
-capture. They were met with the clocks driven as the constraints drive
+The internal hold margins at FF are thin: +10.0 ps in shift and +10.4 ps
+in capture (release 1.3). They were met with the clocks driven as the constraints drive
 them. A chip that brings ``test_clk`` or ``core_clk`` to the block with a
 slower edge, or that adds skew between the block's clock pins, takes it
 from these margins, which the timing models do not show (they hold no
@@ -372,8 +374,8 @@ inside the block. Each channel between SRAMs has an M5 pair within 0.5 um
 of its centre, one more M6 pair runs along the core's north edge, M5 runs
 at 2.7 um over the SRAMs, and M7 pairs run every 2.7 um in place of
 10.8 um. No M7 pair lies east of the last one of release 1.1, so the M8
-straps keep their extent. The drop figures of section 6.3 are those of
-release 1.1's grid.
+straps keep their extent. Release 1.3 keeps release 1.2's grid, and the
+drop figures of section 6.3 are release 1.3's.
 
 6.2 Bumps
 ---------
@@ -418,22 +420,22 @@ The table gives the power and drop of the latest sign-off run.
 ================================ ========================================= ========================
 Figure                           Value                                     Source
 ================================ ========================================= ========================
-Power at the workload, SS        58.56 mW                                  release 1.2 sign-off run
-of which SRAMs                   31.92 mW                                  release 1.2 sign-off run
-of which clock tree              12.09 mW                                  release 1.2 sign-off run
-of which leakage                 3.14 mW                                   release 1.2 sign-off run
-Power in shift                   21.56 mW                                  release 1.2, scripts/shift_ir.sh
-Drop at the workload, ``VDD``    1.437% (9.05 mV)                          release 1.2 sign-off run
-Drop at the workload, ``VSS``    1.295% (8.16 mV)                          release 1.2 sign-off run
-Drop in shift, ``VDD``           0.357% (2.25 mV), 0.446% at 1.25 times    release 1.2, scripts/shift_ir.sh
-Drop in shift, ``VSS``           0.349% (2.20 mV), 0.437% at 1.25 times    release 1.2, scripts/shift_ir.sh
+Power at the workload, SS        58.92 mW                                  release 1.3 sign-off run
+of which SRAMs                   31.91 mW                                  release 1.3 sign-off run
+of which clock tree              12.19 mW                                  release 1.3 sign-off run
+of which leakage                 3.21 mW                                   release 1.3 sign-off run
+Power in shift                   21.72 mW                                  release 1.3, scripts/shift_ir.sh
+Drop at the workload, ``VDD``    1.343% (8.46 mV)                          release 1.3 sign-off run
+Drop at the workload, ``VSS``    1.294% (8.16 mV)                          release 1.3 sign-off run
+Drop in shift, ``VDD``           0.354% (2.23 mV), 0.442% at 1.25 times    release 1.3, scripts/shift_ir.sh
+Drop in shift, ``VSS``           0.357% (2.25 mV), 0.446% at 1.25 times    release 1.3, scripts/shift_ir.sh
 ================================ ========================================= ========================
 
-The release 1.2 drop is within the limit on both rails, at 1.25 times the
-load 1.80% on ``VDD`` and 1.62% on ``VSS``.
+The release 1.3 drop is within the limit on both rails, at 1.25 times the
+load 1.68% on ``VDD`` and 1.62% on ``VSS``.
 
-The worst ``VDD`` point is at the balance delay cell ``clock_balance_409``
-(285.8, 101.8 um), and the worst ``VSS`` point at the source SRAM
+The worst ``VDD`` point is at the hold buffer ``hold12605``
+(286.0, 101.8 um), and the worst ``VSS`` point at the source SRAM
 ``u_source.u_bank3.u_macro`` (258.8, 81.3 um).
 
 7 Keep-outs and limits of the views

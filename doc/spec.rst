@@ -715,8 +715,9 @@ value                               before any write or block. Equivalent.
 
 The RTL was frozen at commit 0da915a, the RTL of the first full pass, whose
 run record is "Run full_01: first full pass". Releases 1.0 to 1.2 are built
-from it. The RTL changes since the freeze are listed in the next table, each
-with the report or test that called for it.
+from it, and release 1.3 from it with the change in the next table. The RTL
+changes since the freeze are listed there, each with the report or test
+that called for it.
 
 ============ ================= ===============================================
 Unit         File              Change and reason

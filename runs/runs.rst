@@ -64,9 +64,12 @@ rel_1.2   0d33351 global rt. +30.5 0     +19.3 0        n/a     4,578     42,549
 rel_1.2   0d33351 ECO        +12.7 0     +10.1 0        0       4,762     42,549 um2 n/a
 rel_1.2   ae93b88 sign-off   +12.7 0     +9.6  0        0       4,765     42,549 um2 n/a
 metal_1   6ebf5f6 sign-off   +12.7 0     +10.0 0        0       4,765     42,549 um2 n/a
+rel_1.3   2ea4c80 global rt. +30.2 0     +18.3 0        n/a     4,505     42,549 um2 20,043 um2
+rel_1.3   2ea4c80 ECO        +14.0 0     +15.3 0        0       4,658     42,549 um2 n/a
+rel_1.3   66a8bd5 sign-off   +13.3 0     +10.0 0        0       4,662     42,549 um2 20,055 um2
 ========= ======= ========== ===== ===== ===== ======== ======= ========= ========== ==========
 
-Records: metal_1 (``metal_trial_1.rst``, the first metal-only variant of release 1.2, its whole sign-off run with the frozen table of 6ebf5f6), rel_1.2 (``release_1.2.rst``, release 1.2, built by ``make signoff SIGNOFF_RELEASE=1`` on a clean clone of 0d33351 and signed off at ae93b88 after a record run on the same databases; hold at sign-off over every mode and corner; its cell area was not read at the ECO and sign-off rows), full_09 (``full_09.rst``, the first pass of release 1.2's flow with spare cells, the new tree stage and grid, recorded through global routing so far), full_08 (``full_08.rst``, the eighth pass in the 377-row core,
+Records: rel_1.3 (``release_1.3.rst``, release 1.3, built by ``make signoff SIGNOFF_RECORD=1`` on a clean clone of main, rebuilt from the stitch stage on at 2ea4c80 after the first attempt stopped on a resized spare flop, and signed off at 66a8bd5; hold at sign-off over every mode and corner; the sign-off row's cell area is the final database's), metal_1 (``metal_trial_1.rst``, the first metal-only variant of release 1.2, its whole sign-off run with the frozen table of 6ebf5f6), rel_1.2 (``release_1.2.rst``, release 1.2, built by ``make signoff SIGNOFF_RELEASE=1`` on a clean clone of 0d33351 and signed off at ae93b88 after a record run on the same databases; hold at sign-off over every mode and corner; its cell area was not read at the ECO and sign-off rows), full_09 (``full_09.rst``, the first pass of release 1.2's flow with spare cells, the new tree stage and grid, recorded through global routing so far), full_08 (``full_08.rst``, the eighth pass in the 377-row core,
 which also gives the trials full_08a and full_08b, stopped after global
 routing and in detailed routing for the static drop estimate; their clock
 tree row gives setup and hold after the tree's functional repair and hold

@@ -7,17 +7,16 @@ each by SATD plus lambda times a tabled rate, and returns the best four. It is
 one flat block in ASAP7 with eight SRAM macros, built for 943 ps (1.06 GHz) at
 SS, 0.63 V, 100 C.
 
-![Release 1.2 placement by unit](runs/release_1.2_units.png)
+![Release 1.3 placement by unit](runs/release_1.3_units.png)
 
-*Release 1.2 final placement (6_final of the release run at ae93b88, 377
+*Release 1.3 final placement (6_final of the release run at 66a8bd5, 377
 rows, 409.32 x 103.95 um), cells coloured by unit: directional lanes,
 non-directional, filter intra, edge, input, sequencer, source, cost, rank
 and output; the eight SRAMs in the row on the north edge, pins in red.*
 
-Releases 1.0 to 1.2 are built from the RTL frozen at commit 0da915a. The
-input unit was changed after release 1.2 (commit 2305d2e, doc/spec.rst,
-section 12), and that RTL passes its testbench, coverage and mutants but
-has not been laid out yet.
+Releases 1.0 to 1.2 are built from the RTL frozen at commit 0da915a.
+Release 1.3 carries the input unit's change of commit 2305d2e
+(doc/spec.rst, section 12), the only RTL change since.
 
 ## Releases
 
@@ -30,13 +29,14 @@ built, because a clone carries no tags.
 | 1.0 | 87fa597 | 414.72 x 105.30 um, 43,670 um2 | 46.91% | SIGNOFF PASS ime_array: 30 passed; not applicable: frozen, antenna, rebuilt, levels | runs/release_1.0.rst |
 | 1.1 | 5dc2c4f | 409.32 x 103.95 um, 42,549 um2 | 48.27% | SIGNOFF PASS ime_array: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels | runs/release_1.1.rst |
 | 1.2 | ae93b88 | 409.32 x 103.95 um, 42,549 um2 | 48.13% | SIGNOFF PASS ime_array: 30 passed; not applicable: frozen, antenna, rebuilt, levels | runs/release_1.2.rst |
+| 1.3 | 66a8bd5 | 409.32 x 103.95 um, 42,549 um2 | 48.39% | SIGNOFF PASS ime_array: 30 passed; not applicable: frozen, antenna, rebuilt, levels | runs/release_1.3.rst |
 
 Any release is rebuilt from its commit:
 
     git clone <repository> release && cd release
-    git checkout ae93b88    # or 5dc2c4f, 87fa597 for releases 1.1, 1.0
+    git checkout 66a8bd5    # or ae93b88, 5dc2c4f, 87fa597 for releases 1.2 to 1.0
     make signoff SIGNOFF_RELEASE=1
-    make handoff RUN=release_1.2    # or RUN=release_1.1, release_1.0
+    make handoff RUN=release_1.3    # or RUN=release_1.2, release_1.1, release_1.0
 
 For release 1.0 that took 3 h 24 min at eight threads and gave the verdict
 above with every own check passing and the record check equal (19 of 19
@@ -70,31 +70,49 @@ passed. Against release 1.1 the static drop fell to 1.437% and 1.295%
 at TT to 40.8 ps (48.9). Hold at FF is +9.6 ps in every mode, and setup
 +12.7 ps.
 
+Release 1.3 is release 1.2's block with the input unit's RTL change, the
+capture mode's bounds on the shift enable tree and hand-off SDCs in ps.
+It was built on a fresh clone of main with an empty build/. The first
+build stopped at the test net stage on a resized spare flop at a chain's
+end; commit 2ea4c80 keeps spare flops off chain ends, and the build ran
+again from the stitch stage on (the stages before it had the same
+inputs). A record run of its own wrote runs/signoff.csv, which 66a8bd5
+adds, and the release sign-off ran on 66a8bd5 (runs/release_1.3.rst,
+sections 1 and 2). Every own check passed, and the hand-off check read
+each delivered SDC into the timer. Against release 1.2 the skew fell to
+44.7 ps (61.6), hold at FF rose to +10.0 ps (+9.6), setup to +13.3 ps
+(+12.7), and the clock slew at TT rose to 47.8 ps (40.8). The capture
+mode's enable tree reaches the scan flops 484.6 to 1024.2 ps after its
+controller's edge at SS, with +1553.3 ps of slack on its maximum and
++3733.5 ps on its minimum (section 5).
+
 ## Targets and results
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Clock, core_clk at SS | 943 ps | +12.7 ps setup (func, SS); every mode and corner passes | release 1.2 sign-off run |
-| Lane-cycles per 16x16 block | at most 1,890 | 1,792 (896 cycles x 2 lanes) | bench workload run in the release 1.2 sign-off run, RTL 0da915a |
+| Clock, core_clk at SS | 943 ps | +13.3 ps setup (func, SS); every mode and corner passes | release 1.3 sign-off run |
+| Lane-cycles per 16x16 block | at most 1,890 | 1,792 (896 cycles x 2 lanes) | bench workload run in the release 1.3 sign-off run |
 | Directional lanes | 2 to 4 | 2 | runs/synth_01.rst |
-| Placed instances | about 50,000 (plan corrected to about 100,000) | 100,639 cells on the final database (taps, ties, fill excluded) | release 1.2 6_final, scripts/check_cells.tcl |
-| Die area | at most 43,700 um2 | 42,549 um2 (409.32 x 103.95 um) | release 1.2 floorplan, scripts/check_floorplan.tcl |
-| Utilization | 48% (48.0% to 48.5%, specification section 8.1) | 48.13% | release 1.2 6_final, scripts/check_cells.tcl |
-| SLVT share | at most 35% | 8.69% of cells | release 1.2 6_final, scripts/check_cells.tcl |
-| core_clk skew, four groups | 80 ps | 61.6 ps | release 1.2 6_final, scripts/clock_skew.tcl |
-| Insertion delay at SS | at most 450 ps | 357.9 to 419.5 ps, trunk wires included | release 1.2 6_final, scripts/clock_skew.tcl |
-| Port skew, core_clk at SS | 47.15 ps | 20.1 ps | release 1.2 sign-off run |
-| Static IR drop | 2.4% at the workload | VDD 1.437%, VSS 1.295% | release 1.2 sign-off run |
-| Shift IR drop | 2.4% | VDD 0.357%, VSS 0.349% on the final netlist | release 1.2, scripts/shift_ir.sh |
-| Hold in func, shift, capture | closed at SS and FF | +9.6 ps in each mode at FF, the worst corner | release 1.2 sign-off run |
-| Slew, capacitance | Liberty limits | 0 pins over; worst slew 0.3049 ns against 0.32 at a scan input at SS, capacitance 18.53 fF against 23.04 | release 1.2 sign-off run |
-| Clock slew | 60 ps at TT | 40.8 ps, 0 of 14,166 register clock pins over | release 1.2 sign-off run |
+| Placed instances | about 50,000 (plan corrected to about 100,000) | 101,315 cells on the final database (taps, ties, fill excluded) | release 1.3 6_final, scripts/check_cells.tcl |
+| Die area | at most 43,700 um2 | 42,549 um2 (409.32 x 103.95 um) | release 1.3 floorplan, scripts/check_floorplan.tcl |
+| Utilization | 48% (48.0% to 48.5%, specification section 8.1) | 48.39% | release 1.3 6_final, scripts/check_cells.tcl |
+| SLVT share | at most 35% | 9.69% of cells | release 1.3 6_final, scripts/check_cells.tcl |
+| core_clk skew, four groups | 80 ps | 44.7 ps | release 1.3 6_final, scripts/clock_skew.tcl |
+| Insertion delay at SS | at most 450 ps | 358.4 to 403.1 ps at the registers | release 1.3 6_final, scripts/clock_skew.tcl |
+| Port skew, core_clk at SS | 47.15 ps | 17.8 ps | release 1.3 sign-off run |
+| Static IR drop | 2.4% at the workload | VDD 1.343%, VSS 1.294% | release 1.3 sign-off run |
+| Shift IR drop | 2.4% | VDD 0.354%, VSS 0.357% on the final netlist | release 1.3, scripts/shift_ir.sh |
+| Hold in func, shift, capture | closed at SS and FF | +10.0 ps at FF in shift, the worst mode and corner (+16.2 func, +10.4 capture) | release 1.3 sign-off run |
+| Shift enable tree in capture | within the dead period: at most 2.5 ns, at least -3.75 ns (specification section 7) | 484.6 to 1024.2 ps to the scan flops at SS; worst slack +1553.3 ps on the maximum, +3733.5 ps on the minimum | release 1.3 sign-off run; tree delays by scripts/read_timing.tcl on its parasitics |
+| Slew, capacitance | Liberty limits | 0 pins over; worst slew 0.2959 ns against 0.32 at SS, capacitance 18.22 fF against 23.04 | release 1.3 sign-off run |
+| Clock slew | 60 ps at TT | 47.8 ps, 0 of 14,175 register clock pins over | release 1.3 sign-off run |
 
-Every release 1.2 figure comes from its release run (runs/release_1.2.rst,
+Every release 1.3 figure comes from its release run (runs/release_1.3.rst,
 sections 3 to 5), the others from the runs named. The margins of releases
-1.0, 1.1 and 1.2 side by side are in runs/release_1.2.rst, section 6:
-hold at FF (+9.6 ps), setup, lockup-latch hold, port skew, data slew and
-power are thinner than release 1.1's, each passing.
+1.2 and 1.3 side by side are in runs/release_1.3.rst, section 6 (those of
+releases 1.0 to 1.2 in runs/release_1.2.rst, section 6): every hold
+margin at FF is at or above release 1.2's; the clock slew at TT, capture
+setup, power and utilization are thinner, each passing.
 
 ## Status
 
@@ -166,7 +184,7 @@ Closed for release 1.1 (runs/full_08.rst, runs/checks_1_1.rst):
   while their idle macro's output is unknown, a count that follows the
   random load pattern (runs/full_08.rst, section 10).
 
-Closed for release 1.2, the last base-layer revision (runs/full_09.rst,
+Closed for release 1.2 (runs/full_09.rst,
 runs/release_1.2.rst; specification sections 8.4, 8.5 and 9; design
 review rows DR20 to DR25):
 - Spare cells: 24 islands of 18 LVT cells (432 cells, 52.5 um2) with their
@@ -189,18 +207,23 @@ review rows DR20 to DR25):
   2.736 um) and M4 tracks; tests/faults/move_pin.tcl makes the bad input.
 - Release 1.2 signed off (runs/release_1.2.rst).
 
-After release 1.2, on main:
+Closed for release 1.3 (runs/release_1.3.rst):
 - Input unit (commit 2305d2e): words taken before a core reset take
   effect, including those held behind a waiting header; the `reset_core`
-  case shows the fault on the old RTL (interface, section 8.1).
+  case shows the fault on the old RTL (interface, section 8.1), and
+  passes on release 1.3's RTL and on its synthesised and final netlists.
 - Shift enable (commit e313ead): the capture mode times the enable tree
   from the test clock controller to every SE pin and SRAM hold against
-  the dead period (specification, section 7). On release 1.2's
-  global-routed database the worst slack is +1489.8 ps on the maximum and
-  +3716.3 ps on the minimum.
-- Hand-off SDCs (commit f60b043) written in ps and fF, the kit's units,
-  and the hand-off check reads each into the timer with the delivered
-  netlist and the kit's libraries.
+  the dead period (specification, section 7). On release 1.3's final
+  database the tree reaches the scan flops 484.6 to 1024.2 ps after its
+  controller's edge at SS (267.0 to 623.0 at FF), with +1553.3 ps of
+  slack on the maximum and +3733.5 ps on the minimum.
+- Hand-off SDCs (commit f60b043) written in ps and fF, the kit's units;
+  the hand-off check reads each into the timer with the delivered
+  netlist and the kit's libraries, and passed on release 1.3's set in
+  every mode.
+- Scan stitch (commit 2ea4c80): no chain ends on a spare flop, so that
+  the link to a scan output port never sizes a spare up.
 - Metal-only stage: `make metal-eco METAL_EDIT=file METAL_VARIANT=name`
   (flow/metal_eco.tcl) reconnects placed cells only, stops on any cell
   added, moved or resized, routes the touched nets and writes a variant
@@ -209,28 +232,30 @@ After release 1.2, on main:
   signoff/ime_array_metal.toml judges it by a whole sign-off run with a
   [frozen] table (base layers, pins, outline; M1 to M7 and vias may
   change). Its first trial is recorded in runs/metal_trial_1.rst.
+- Release 1.3 signed off (runs/release_1.3.rst).
 
 Open:
-- The RTL, constraint and hand-off changes after release 1.2 need a new
-  layout and sign-off in every mode and corner. Until then the last
-  release carries the input-word loss at a core reset and delivers its
-  SDCs in ns (runs/release_1.2.rst, section 9). The sign-off figures move
-  with the capture constraints (timed and excepted endpoints), so that
-  run writes a new record first.
-- The metal-only trial on release 1.2 (eco/metal_trial.tcl, a spare
-  inverter pair spliced into one net) routed clean and gave `SIGNOFF PASS
-  ime_array-trial: 29 passed` under signoff/ime_array_metal.toml, with 0
-  cells added, moved or resized and 6 nets rerouted (runs/metal_trial_1.rst).
-  It ran by hand in a tree of release 1.2's commit with the metal-only
-  scripts added, so `make metal-eco` and the own checks of
-  scripts/signoff.sh on a variant folder are not yet run as such. The
-  route changed vias on two nets that the edit did not touch, one a clock
-  net. A variant's route needs about 39 GB.
-- Thinner margins of release 1.2 than release 1.1's, each passing
-  (runs/release_1.2.rst, section 6): hold at FF +9.6 ps in every mode (one
-  rate SRAM address path), setup +12.7 ps, lockup-latch hold +19.5 ps at
-  FF, port skew 20.1 ps, data slew 304.9 ps against 320, power 58.56 mW.
-  The latest register is still a spare flop in an SRAM channel.
+- eco/metal_trial.tcl, the edit of the first metal-only trial, names
+  cells and nets of release 1.2's final database and runs only there: on
+  release 1.2's build (commit ae93b88) with the metal-only scripts of
+  commit c7e49c8 (runs/metal_trial_1.rst, section 1). Release 1.3 does
+  not need it, and neither the build nor CI runs it. That trial routed
+  clean and gave `SIGNOFF PASS ime_array-trial: 29 passed` under
+  signoff/ime_array_metal.toml, with 0 cells added, moved or resized and
+  6 nets rerouted. It ran by hand, so `make metal-eco` and the own checks
+  of scripts/signoff.sh on a variant folder are not yet run as such, and
+  no metal-only variant of release 1.3 has been made. The route changed
+  vias on two nets that the edit did not touch, one a clock net. A
+  variant's route needs about 39 GB.
+- Thinner margins of release 1.3 than release 1.2's, each passing
+  (runs/release_1.3.rst, section 6): clock slew at TT 47.8 ps (40.8),
+  capture setup +614.1 ps (+619.4), power 58.92 mW (58.56), utilization
+  48.39%, 0.11 points from the top of its band. The thinnest margins are
+  hold at FF, +10.0 ps in shift and +10.4 ps in capture, and setup,
+  +13.3 ps.
+- The ECO stage's first route attempt stops with DRT-1231 at a flop's SE
+  pin on some builds (full_09, release 1.3); the fall-back attempt routes
+  it, and the cause was not traced.
 - At the release bars, which count the design's own bench alone, mutant
   11 (the SRAM enable freed in shift, `~test_se` stuck at 1 in
   `u_source.u_bank3.macro_enable`) survives; the capture run with the
