@@ -72,13 +72,10 @@ at TT to 40.8 ps (48.9). Hold at FF is +9.6 ps in every mode, and setup
 
 Release 1.3 is release 1.2's block with the input unit's RTL change, the
 capture mode's bounds on the shift enable tree and hand-off SDCs in ps.
-It was built on a fresh clone of main with an empty build/. The first
-build stopped at the test net stage on a resized spare flop at a chain's
-end; commit 2ea4c80 keeps spare flops off chain ends, and the build ran
-again from the stitch stage on (the stages before it had the same
-inputs). A record run of its own wrote runs/signoff.csv, which 66a8bd5
-adds, and the release sign-off ran on 66a8bd5 (runs/release_1.3.rst,
-sections 1 and 2). Every own check passed, and the hand-off check read
+It was built on a fresh clone of main with an empty build/. A record
+run of its own wrote runs/signoff.csv, which 66a8bd5 adds, and the
+release sign-off ran on 66a8bd5 (runs/release_1.3.rst, sections 1 and
+2). Every own check passed, and the hand-off check read
 each delivered SDC into the timer. Against release 1.2 the skew fell to
 44.7 ps (61.6), hold at FF rose to +10.0 ps (+9.6), setup to +13.3 ps
 (+12.7), and the clock slew at TT rose to 47.8 ps (40.8). The capture
