@@ -54,10 +54,10 @@ DR3   Group muxes switched on ``scan_en``      high   Group muxes select on ``te
                                                       group clock stays low for one period.     netlist in full_01 sign-off run B.
 DR4   BLOCK A, BLOCK B, CONFIG, RATE, BLOCK C. high   Each accepted block copies lambda, mask,  Bench run ``config``
       The new lambda reached B, and RATE wrote        rate table and source bank into its slot. (``tests/cases/config``), in CI and in
-      a table that A still read. ABOVE and            The edge unit reads the above line at     full_01 sign-off run B.
-      SOURCE raced the same way.                      header acceptance. RATE and SOURCE wait
-                                                      while a busy slot uses their table or
-                                                      bank.
+      a table that A still read. ABOVE and            The edge unit reads the above line when   full_01 sign-off run B.
+      SOURCE raced the same way.                      the header takes effect. RATE and SOURCE
+                                                      wait while a busy slot uses their table
+                                                      or bank.
 DR5   ``core_rst_n`` falls just after an edge  high   ``in_ready`` and ``out_valid`` are forced Bench runs ``reset_core`` and
       with a transfer. ``in_ready`` still             low by the unit's own reset register, and ``reset_test`` with the reset timing
       showed 1, so a word was taken while the         the specification states the edge at      asserted in the bench, in CI and in

@@ -246,8 +246,8 @@ Reset             Clock      Minimum   Takes effect                           Af
 ================= ========== ========= ====================================== ======================================
 
 A core reset keeps the SRAM contents and clears the packet state, the
-blocks in flight, the output queue and the configuration. Words taken at
-the first three edges of a core reset are discarded. In test mode the
+blocks in flight, the output queue and the configuration. Words accepted
+at the first three edges of a core reset are discarded. In test mode the
 core reset synchronizer is bypassed, and ``core_rst_n`` drives the unit
 reset registers directly as a static input. A core reset alone leaves the
 test clock controller running, and a test reset alone has no effect in

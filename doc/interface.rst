@@ -139,8 +139,9 @@ For a 16x16 block, sb_x and sb_y are even. Payload word w holds left samples
 in column -1 of block row i.
 
 The block takes the above samples at tile_x to tile_x + 2w - 1 from the above
-line when its header is accepted, and the source cells of its position from
-the source bank in force. ``above_count`` must not exceed 4,096 - tile_x.
+line when its header takes effect (section 7), and the source cells of its
+position from the source bank in force. ``above_count`` must not exceed
+4,096 - tile_x.
 
 3.5 CONFIG
 ----------
@@ -268,24 +269,24 @@ The table gives the outcome wherever two requests meet on one resource.
 Case                                   Outcome
 ====================================== ====================================================
 CONFIG between two BLOCK packets       Each block uses the CONFIG state in force when its
-                                       header was accepted. A later CONFIG never reaches
+                                       header took effect. A later CONFIG never reaches
                                        an earlier block.
-ABOVE after BLOCK                      The block read its above samples at header
-                                       acceptance. The ABOVE affects only blocks accepted
-                                       after it.
-SOURCE to a bank that an accepted      The header is taken and waits, with at most the two
-block uses                             words after it. ``in_ready`` is then low until no
-                                       accepted block uses that bank, and the SOURCE then
-                                       writes.
-RATE to a table that an accepted       The header is taken and waits, with at most the two
-block uses                             words after it. ``in_ready`` is then low until no
-                                       accepted block uses that table, and the RATE then
-                                       writes.
+ABOVE after BLOCK                      The block read its above samples when its header
+                                       took effect. The ABOVE affects only blocks
+                                       accepted after it takes effect.
+SOURCE to a bank that an accepted      The header is accepted and waits, with at most the
+block uses                             two words after it. ``in_ready`` is then low until
+                                       no accepted block uses that bank, and the SOURCE
+                                       then writes.
+RATE to a table that an accepted       The header is accepted and waits, with at most the
+block uses                             two words after it. ``in_ready`` is then low until
+                                       no accepted block uses that table, and the RATE
+                                       then writes.
 SOURCE or RATE to an unused bank or    Written at once, while blocks on the other bank or
 table                                  table run.
-BLOCK with two blocks accepted         The header is taken and waits, with at most the two
-                                       words after it. ``in_ready`` is then low until the
-                                       oldest block has given its last record to the
+BLOCK with two blocks accepted         The header is accepted and waits, with at most the
+                                       two words after it. ``in_ready`` is then low until
+                                       the oldest block has given its last record to the
                                        output queue.
 Equal costs                            The lower candidate number ranks first.
 Empty mask                             One record, candidate 127 (section 6).
@@ -293,11 +294,11 @@ Output held off                        Blocks wait before they start. No record 
                                        or repeated, and records leave in order.
 ====================================== ====================================================
 
-A header that waits is accepted when it leaves the wait, and the words held
-behind it follow in order. A block is accepted when its header is accepted,
-so a third BLOCK header can be taken while two blocks are accepted. A block
-uses its source bank and rate table until its last record has entered the
-output queue.
+A header that waits takes effect when it leaves the wait, and the words held
+behind it follow in order. A block is accepted when its header takes effect,
+so the header of a third block can wait while two blocks are accepted. A
+block uses its source bank and rate table until its last record has entered
+the output queue.
 
 8 Resets
 ========
@@ -310,8 +311,9 @@ both assertion and release. A reset takes effect at the third rising edge of
 ``core_clk`` at which ``core_rst_n`` is low. From the cycle after that edge,
 ``in_ready`` and ``out_valid`` are low. A word accepted at the first three
 edges is discarded, and a record taken at them counts as delivered. Words
-accepted before the first of those edges take effect, including those waiting
-behind a header. Records not yet taken are lost.
+accepted before the first of those edges take effect, including a header
+that still waits and the words held behind it, which take effect in the
+reset's first cycles. Records not yet taken are lost.
 
 A core reset clears the packet state, the blocks in flight, the output queue
 and the configuration state (section 3.5). Source banks, the above line and

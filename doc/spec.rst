@@ -716,19 +716,17 @@ value                               before any write or block. Equivalent.
 The RTL was frozen at commit 0da915a, the RTL of the first full pass, whose
 run record is "Run full_01: first full pass". Releases 1.0 to 1.2 are built
 from it, and release 1.3 from it with the change in the next table. The RTL
-changes since the freeze are listed there, each with the report or test
-that called for it.
+changes since the freeze are listed there, each with its reason.
 
 ============ ================= ===============================================
 Unit         File              Change and reason
 ============ ================= ===============================================
-Input        ``ime_input.sv``  A core reset cleared the skid queue and the pin
-                               register with the words held behind a waiting
-                               SOURCE, RATE or BLOCK header, so words taken
-                               before the reset were lost (interface, section
-                               8.1). The held words are now decoded in the
-                               reset's first cycles and their writes made.
-                               The ``reset_core`` test case fails without it.
+Input        ``ime_input.sv``  In a core reset's first cycles the input unit
+                               decodes the words held behind a waiting SOURCE,
+                               RATE or BLOCK header and makes their writes, as
+                               interface section 8.1 requires; the frozen RTL
+                               clears them. The ``reset_core`` test case
+                               checks it.
 ============ ================= ===============================================
 
 No report of the first full pass, up to and including its whole sign-off

@@ -32,7 +32,7 @@ and an 8x8 block 8 (``ncells``).
 ==================
 
 The sequencer holds two block slots, allocated alternately. A slot is taken
-when a BLOCK header is accepted and freed when the ranker has written the
+when a BLOCK header takes effect and freed when the ranker has written the
 block's last record into the output queue (``close``). While taken, a slot's
 context is held in sequencer registers and is stable:
 
